@@ -1,0 +1,26 @@
+# Lane cluster partition (hardened once, placed four times)
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.038]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[limits]
+ir_drop_pct = 0.6
+
+[power]
+corner = "SS"
