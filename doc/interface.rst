@@ -239,7 +239,11 @@ ones. The bursts' AW requests may run ahead of their data.
 After all 16 write responses of the tile have returned, the status record is
 written as one beat (AWLEN 0, WSTRB all ones) at stat_addr x 16. A tile that
 failed a parser check is not computed and writes no bursts, only its record.
-Tiles retire, and records are written, in stream order.
+Tiles retire, and records are written, in stream order. The unit writes one
+tile at a time: a tile's first burst (or its record, for a bad tile) is issued
+only after the previous tile's record has had its write response. A response
+other than OKAY (BRESP not 0) sets error bit 3; the record's own response is
+not reported anywhere.
 
 .. list-table:: Status record
    :header-rows: 1
