@@ -343,7 +343,9 @@ Order of events on shared resources
 Resets
 ------
 
-Both resets are active low and asserted asynchronously. Their minimum length is
+Both resets are active low and asserted asynchronously. Both clocks must run
+during a reset and until the unit has left it, because the release sequence
+steps through both clock domains. Their minimum length is
 16 fab_clk cycles (20 ns) each, alone or together; a shorter pulse may be missed.
 All AXI valids, s_axis_tready and m_axi_bready are low from the first fab_clk
 edge of a fab reset and stay low until the unit is out of reset.
@@ -567,8 +569,8 @@ Feed partition (``nsu_feed``)
    * - wb_col, wb_ctl
      - out
      - 128, 35
-     - Weight column and control word, aligned; three registers before the
-       cluster's input register (feed output, top distribution)
+     - Weight column and control word, aligned; two registers (feed output,
+       top distribution) ahead of the cluster's input register
    * - gf_valid, gf_cluster, gf_bank, gf_addr, gf_data
      - out
      - 1, 2, 1, 8, 128
