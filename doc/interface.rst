@@ -308,8 +308,9 @@ reset every loaded bit is clear and the current set is 0.
   with error bit 1.
 
 Tiles are computed in stream order. A tile may use a different set or network
-from the one before it; the clusters then take the new biases and scales after
-the previous tile's last layer has left the requantizer.
+from the one before it, or its set may have been written since the clusters
+last took biases and scales from it. The clusters then take the new biases and
+scales after the previous tile's last layer has left the requantizer.
 
 Order of events on shared resources
 -----------------------------------
@@ -361,7 +362,8 @@ taken as a new packet.
 at once, weights, loaded bits and view registers included. The fab side then
 drains:
 
-- s_axis_tready is held low.
+- s_axis_tready falls within 4 fab_clk edges of core_rst_n falling and is held
+  low. Beats accepted in that window belong to the packet that the reset cuts.
 - Every AXI burst whose AWVALID was raised completes: beats whose data had
   reached the fab side are sent as they were, the rest with WSTRB zero (data
   zero), WLAST on the 16th beat. An AWVALID that is raised stays raised until

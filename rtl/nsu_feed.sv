@@ -241,7 +241,9 @@ module nsu_feed
     .weight_read      (weight_read),
     .weight_read_set  (weight_read_set),
     .weight_read_addr (weight_read_addr),
-    .wb_ctl           (wb_ctl)
+    .wb_ctl           (wb_ctl),
+    .set_write        (weight_write),
+    .set_write_id     (weight_write_set)
   );
 
   // weights

@@ -170,7 +170,7 @@ module nsu_flush (
     if (!rst_core_n) begin
       b_count <= 5'd0;
       response_error <= 1'b0;
-    end else if (state == IDLE) begin
+    end else if ((state == IDLE) | flush_done) begin
       b_count <= 5'd0;
       response_error <= 1'b0;
     end else if (state == DATA && b_valid) begin

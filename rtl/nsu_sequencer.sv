@@ -47,7 +47,11 @@ module nsu_sequencer
   output logic [7:0]           weight_read_addr,
 
   // control word, aligned with wb_col
-  output logic [CTL_WIDTH-1:0] wb_ctl
+  output logic [CTL_WIDTH-1:0] wb_ctl,
+
+  // configuration writes, which make the clusters' copy of that set stale
+  input  logic                 set_write,
+  input  logic                 set_write_id
 );
 
   // pair: L1 and L2 take PASSES segments of 16 steps per quad, L3 one
@@ -167,6 +171,12 @@ module nsu_sequencer
           run <= 1'b1;
           bias_ok <= 1'b1;
         end
+      end
+
+      // A reloaded set needs a new copy even for the same network index.
+      // The hold rule keeps such writes away from a set that a started tile still reads.
+      if (set_write && (set_write_id == engine_set)) begin
+        bias_ok <= 1'b0;
       end
     end
   end

@@ -1,0 +1,5 @@
+include = "signoff/conure_nsu.limits.toml"
+design = "design.json"
+
+[[macro]]
+name = "fakeram_256x128"

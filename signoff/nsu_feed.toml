@@ -1,0 +1,5 @@
+include = "signoff/nsu_feed.limits.toml"
+design = "designs/nsu_feed.json"
+
+[[macro]]
+name = "fakeram_256x128"
