@@ -1,0 +1,58 @@
+# ORFS settings shared by the three levels, by stage of the flow. A level's
+# config.mk sets DESIGN_NAME and LEVEL_KIND, then includes this file.
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NICKNAME = $(DESIGN_NAME)
+
+# sources
+export VERILOG_FILES := $(shell python3 $(FLOW_DIR)/rtl_files.py $(DESIGN_NAME) $(addprefix --stop ,$(HARDENED_BLOCKS)))
+export SDC_FILE = $(FLOW_DIR)/sdc/$(DESIGN_NAME).sdc
+export ADDITIONAL_LEFS += $(ASAP7_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS += $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# the flow's own copy of the SDC path, since ORFS unsets SDC_FILE after synthesis
+export NSU_SDC = $(SDC_FILE)
+export NSU_FLOW_DIR = $(FLOW_DIR)
+export NSU_FLOORPLAN = $(WORK_HOME)/floorplan.tcl
+
+# libraries: LVT first, so that flops and clock buffers are LVT; slow corner
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# synthesis
+#
+# The stock adder map (FAx1, HAxp5) is slow at this clock, so adders go to ABC.
+# Hierarchy is kept so that u_requantizer and the lanes keep their names.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# floorplan: outline from flow/floorplan.py, macros and pins by query
+-include $(WORK_HOME)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_$(LEVEL_KIND).tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+# the macro placer that ORFS runs after the hook finds every macro fixed; with its
+# default 10 um halo it rejects SRAMs that sit flush with the core's edge
+export MACRO_PLACE_HALO = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree: the SDC is read again once the tree is built (port budgets follow it)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+export SKIP_REPORT_METRICS ?= 0

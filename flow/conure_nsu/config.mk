@@ -1,0 +1,20 @@
+# Conure-NSU top level: four cluster copies and the feed as hardened blocks
+export DESIGN_NAME = conure_nsu
+LEVEL_KIND = top
+HARDENED_BLOCKS = nsu_cluster nsu_feed
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# The partitions' abstracts: LEF of the placed block and Liberty at the slow corner
+# (ORFS names it _typ with one corner loaded). Synthesis takes the partitions from them.
+PARTITION_BUILD = $(abspath $(WORK_HOME)/..)
+export ADDITIONAL_LEFS += $(foreach block,$(HARDENED_BLOCKS),$(PARTITION_BUILD)/$(block)/results/asap7/$(block)/base/$(block).lef)
+export ADDITIONAL_LIBS += $(foreach block,$(HARDENED_BLOCKS),$(PARTITION_BUILD)/$(block)/results/asap7/$(block)/base/$(block)_typ.lib)
+
+# signals on M1 to M7, over the partitions on M6 and M7; M8 and M9 carry power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export PLACE_DENSITY = 0.55

@@ -1,0 +1,77 @@
+# Flow targets per level and stage: make cluster-synth, feed-place, top-floorplan ...
+# The partitions run first; the top reads their abstracts.
+
+FLOW_BUILD ?= $(CURDIR)/build/flow
+FLOW_CORES ?= 8
+
+# the platform sets DONT_USE_CELLS itself, so the flow's list goes on make's command line;
+# DFFHQx4 is left out because it has no scan twin
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# $(1): level (nsu_cluster, nsu_feed, conure_nsu)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# $(1): short name, $(2): level
+define level_targets
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-check $(1)-clean
+
+$(1)-synth:
+	$$(call orfs,$(2)) synth
+	NSU_LEVEL=$(2) NSU_RESULTS=$$(call results,$(2)) NSU_OUT=$$(FLOW_BUILD)/$(2)/synth_summary.json \
+	  openroad -exit -no_init -no_splash flow/scripts/synth_summary.tcl
+	python3 flow/floorplan.py --build $$(FLOW_BUILD) --report
+
+# a changed outline invalidates the floorplan and everything after it
+$(1)-floorplan: $(1)-synth
+	python3 flow/floorplan.py --build $$(FLOW_BUILD)
+	if [ -f $$(call results,$(2))/2_1_floorplan.odb ] && \
+	   [ $$(FLOW_BUILD)/$(2)/floorplan.mk -nt $$(call results,$(2))/2_1_floorplan.odb ]; then \
+	  $$(call orfs,$(2)) clean_floorplan clean_place; fi
+	$$(call orfs,$(2)) floorplan
+
+$(1)-place: $(1)-floorplan
+	$$(call orfs,$(2)) place
+	NSU_METRICS=$$(FLOW_BUILD)/$(2)/placed_metrics.json \
+	  $$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_placed.tcl RUN_LOG_NAME_STEM=report_placed
+
+$(1)-check:
+	python3 scripts/check_floorplan.py --level $(2) --build $$(FLOW_BUILD) --stage 3_place
+
+$(1)-cts: $(1)-place
+	$$(call orfs,$(2)) cts
+
+$(1)-clean:
+	$$(call orfs,$(2)) clean_all
+endef
+
+$(eval $(call level_targets,cluster,nsu_cluster))
+$(eval $(call level_targets,feed,nsu_feed))
+$(eval $(call level_targets,top,conure_nsu))
+
+# the top's view of a partition: LEF of the placed block, Liberty at the slow corner alone
+.PHONY: cluster-abstract feed-abstract
+cluster-abstract: cluster-place
+	$(call orfs,nsu_cluster) ABSTRACT_SOURCE=3_place do-generate_abstract
+feed-abstract: feed-place
+	$(call orfs,nsu_feed) ABSTRACT_SOURCE=3_place do-generate_abstract
+
+top-synth: cluster-abstract feed-abstract
+
+# CI: the cluster through global placement, with the flow's checks as errors
+.PHONY: ci-flow
+ci-flow: cluster-floorplan
+	$(call orfs,nsu_cluster) 3_3_place_gp
+	NSU_STAGE=3_3_place_gp NSU_CHECK_SDC=$(CURDIR)/flow/sdc/nsu_cluster.sdc \
+	  $(call orfs,nsu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+
+# CI: the placed cluster against its floorplan and scan targets
+.PHONY: floorplan-check
+floorplan-check: ci-flow
+	python3 scripts/check_floorplan.py --level nsu_cluster --build $(FLOW_BUILD) --stage 3_3_place_gp
+

@@ -1,0 +1,13 @@
+# Feed partition
+export DESIGN_NAME = nsu_feed
+LEVEL_KIND = partition
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# signals and supply pins on M1 to M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export PLACE_DENSITY = 0.60

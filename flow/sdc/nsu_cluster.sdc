@@ -1,0 +1,69 @@
+# Lane cluster constraints, in ps and fF
+#
+# Modes come from SIGNOFF_MODE: func and shift hold scan_en by case analysis,
+# and the flow (no mode set) leaves it free so that shift paths get hold repair.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+}
+
+# core clock
+if {$sdc_mode eq "shift"} {
+  set core_period 10000
+} else {
+  set core_period 909
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# mode
+if {$sdc_mode eq "func"} {
+  # functional mode: scan shift is off
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  # shift mode: the tester holds scan_en high
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# drivers and loads; clock ports get no driving cell, which the timing model would add to every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# derates: 5% OCV, 10% on the SRAM, whose only timing view is typical
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# partition ports
+#
+# Every port is registered inside the cluster, so the inside path is a
+# register and a short wire. The top's path to or from the farthest copy
+# crosses about 110 um of channel, so the outside gets 60% of the period.
+if {$sdc_mode eq "shift"} {
+  set port_budget 2000
+  set scan_enable_budget 2000
+} else {
+  set port_budget [expr {0.6 * $core_period}]
+  set scan_enable_budget [expr {0.3 * $core_period}]
+}
+# rst_core_n leaves the top's reset synchronizer on core_clk, so it is timed as data
+set core_inputs [get_ports {rst_core_n scan_in* wb_col* wb_ctl* gf_valid gf_bank gf_addr* gf_data* eco_in*}]
+set core_outputs [get_ports {scan_out* px_valid px_data* eco_out*}]
+set_input_delay {*}$core_outside -max $port_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $port_budget $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# scan_en is static in functional operation and changes only between shift and
+# capture, so it keeps most of the period for its tree to every scan flop
+set_input_delay {*}$core_outside -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
