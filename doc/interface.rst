@@ -75,6 +75,9 @@ Top-level ports
      - shift clocks
      - Scan chains (see Scan chains)
 
+The two clocks are asynchronous and the unit assumes no ratio between them. The
+throughput figures hold at the nominal frequencies.
+
 The AXI4 attributes that are not ports take fixed values: AWSIZE is 16 bytes,
 AWBURST is INCR, AWID is 0, AWCACHE, AWPROT, AWLOCK and AWQOS are 0. The
 unit never reads. Write responses are taken in order.

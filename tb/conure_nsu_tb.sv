@@ -72,6 +72,7 @@ module conure_nsu_tb;
   string test_name = "";
   int seed = 1;
   real core_period_ns = 0.909;
+  real core_slow_ns = 0.0;
   real timeout_us = 400.0;
   longint core_cycles = 0;
   longint fab_cycles = 0;
@@ -108,6 +109,9 @@ module conure_nsu_tb;
   bit b_hold = 1'b0;
   int b_delay_min = 0;
   int b_delay_max = 4;
+  int b_gap_percent = 0;
+  int b_stall_run = 0;
+  int b_stall_longest = 0;
   int error_percent = 0;
   logic [1:0] error_at [logic [39:0]];
   logic [1:0] l2_resp_q [$];
@@ -152,6 +156,7 @@ module conure_nsu_tb;
   int drains = 0;
   bit fab_reset_edge = 1'b0;
   int core_reset_edges = 0;
+  int drain_edges = 0;
   logic prev_awvalid = 1'b0;
   logic prev_awready = 1'b0;
   logic [39:0] prev_awaddr = '0;
@@ -218,11 +223,19 @@ module conure_nsu_tb;
     high_ns = $floor(core_period_ns * 500.0 + 0.5) / 1000.0;
     fab_phase_ns = real'($urandom_range(100, 1150)) / 1000.0;
     fork
+      // a nonzero core_slow_ns runs the core clock at that period instead
       forever begin
-        #(core_period_ns - high_ns);
-        core_clk = 1'b1;
-        #(high_ns);
-        core_clk = 1'b0;
+        if (core_slow_ns > 0.0) begin
+          #(core_slow_ns / 2.0);
+          core_clk = 1'b1;
+          #(core_slow_ns / 2.0);
+          core_clk = 1'b0;
+        end else begin
+          #(core_period_ns - high_ns);
+          core_clk = 1'b1;
+          #(high_ns);
+          core_clk = 1'b0;
+        end
       end
       begin
         #(fab_phase_ns);
@@ -453,6 +466,18 @@ module conure_nsu_tb;
       fail($sformatf("core reset: s_axis_tready high %0d fab_clk edges after core_rst_n fell", core_reset_edges));
     end
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    if (draining && fab_rst_n) begin
+      if (drain_edges >= CORE_RESET_GRACE && !m_axi_bready && (l2_aw != l2_done || m_axi_awvalid)) begin
+        fail($sformatf("core reset drain: m_axi_bready low with %0d raised bursts unanswered", l2_aw - l2_done));
+      end
+      drain_edges++;
+    end else begin
+      drain_edges = 0;
+    end
+    b_stall_run = (m_axi_bvalid && !m_axi_bready) ? b_stall_run + 1 : 0;
+    if (b_stall_run > b_stall_longest) begin
+      b_stall_longest = b_stall_run;
+    end
     if (!fab_rst_n) begin
       fab_reset_edge = 1'b1;
       clear_scoreboard();
@@ -597,7 +622,8 @@ module conure_nsu_tb;
     end
     bvalid_next = m_axi_bvalid && !m_axi_bready;
     bresp_next = m_axi_bresp;
-    if (!bvalid_next && !b_hold && l2_due_q.size() > 0 && l2_due_q[0] <= fab_cycles) begin
+    if (!bvalid_next && !b_hold && l2_due_q.size() > 0 && l2_due_q[0] <= fab_cycles
+        && $urandom_range(0, 99) >= b_gap_percent) begin
       void'(l2_due_q.pop_front());
       bvalid_next = 1'b1;
       bresp_next = l2_due_resp_q.pop_front();
@@ -904,8 +930,13 @@ module conure_nsu_tb;
     load(4'b0100);
     void'(tile(2));
     wait_idle("set reloaded between tiles of the same network");
-    if (tiles_good != 7 || tiles_bad != 8) begin
-      fail($sformatf("weights: %0d good and %0d bad tiles retired, expected 7 and 8", tiles_good, tiles_bad));
+    // small shifts, where the low product bits and exact halves decide the rounding
+    load(4'b1111, 2);
+    void'(tile(0));
+    void'(tile(3));
+    wait_idle("small shifts");
+    if (tiles_good != 9 || tiles_bad != 8) begin
+      fail($sformatf("weights: %0d good and %0d bad tiles retired, expected 9 and 8", tiles_good, tiles_bad));
     end
   endtask
 
@@ -1016,6 +1047,38 @@ module conure_nsu_tb;
     if (tiles_good != 5 || tiles_response_error != 2) begin
       fail($sformatf("axi: %0d good tiles and %0d with error bit 3, expected 5 and 2", tiles_good, tiles_response_error));
     end
+
+    // All 16 responses of a tile held, then returned in one train while the core clock
+    // runs at 4 ns, so that the responses back into the core domain queue up. The first
+    // train is back to back, the second has bvalid gaps and AWREADY and WREADY stalls.
+    quiet_knobs();
+    stall_percent = 0;
+    b_delay_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      if (round == 1) begin
+        aw_ready_percent = 40;
+        w_ready_percent = 60;
+        b_gap_percent = 30;
+      end
+      b_hold = 1'b1;
+      void'(tile(round));
+      last_progress = fab_cycles;
+      while (l2_wlast - l2_done < 16) begin
+        @(posedge fab_clk);
+        check_progress("16 bursts written");
+      end
+      core_slow_ns = 4.0;
+      wait_fab(4);
+      b_hold = 1'b0;
+      wait_fab(200);
+      core_slow_ns = 0.0;
+    end
+    wait_idle("response trains");
+    b_gap_percent = 0;
+    if (tiles_good != 7) begin
+      fail($sformatf("axi: %0d good tiles after the response trains, expected 7", tiles_good));
+    end
+    $display("axi: longest write response stall %0d fab_clk cycles", b_stall_longest);
   endtask
 
   task automatic test_core_reset();
@@ -1029,6 +1092,7 @@ module conure_nsu_tb;
     // mid-packet: the rest of the cut tile is discarded through tlast
     load(4'b1111);
     p = tile(1);
+    nsu_gen::set_tile_types(p);
     wait_beats(p, 300);
     pulse_reset(1'b1, 1'b0, MIN_RESET_CYCLES);
     load(4'b1111);
@@ -1073,7 +1137,25 @@ module conure_nsu_tb;
     if (drain_end_cycle <= hold_end) begin
       fail("the core domain left reset before the stalled AW was accepted");
     end
-    good = 5;
+
+    // responses held through the drain, with a cut packet and a tile waiting behind it
+    b_hold = 1'b1;
+    void'(tile(2));
+    wait_w_beats(100);
+    p = tile(3);
+    nsu_gen::set_tile_types(p);
+    wait_beats(p, 30);
+    pulse_reset(1'b1, 1'b0, MIN_RESET_CYCLES);
+    load(4'b1111);
+    void'(tile(0));
+    wait_fab(400);
+    hold_end = fab_cycles;
+    b_hold = 1'b0;
+    wait_idle("tile after a core reset with responses held");
+    if (drain_end_cycle <= hold_end) begin
+      fail("the core domain left reset before the held responses were taken");
+    end
+    good = 6;
     if (tiles_good != good) begin
       fail($sformatf("core_reset: %0d good tiles retired, expected %0d", tiles_good, good));
     end
@@ -1129,7 +1211,7 @@ module conure_nsu_tb;
     for (int i = 0; i < packets; i++) begin
       kind = int'($urandom_range(0, 9));
       case (kind)
-        0, 1: load(int'($urandom_range(1, 15)));
+        0, 1: load(int'($urandom_range(1, 15)), ($urandom_range(0, 2) == 0) ? 2 : 0);
         2, 3, 4: void'(tile(int'($urandom_range(0, 3))));
         5: begin
           p = tile(int'($urandom_range(0, 3)));

@@ -29,6 +29,16 @@ package nsu_tb_ref;
     return value - (1 << (bits - 1));
   endfunction
 
+  // within 16 of either end of the signed range
+  function automatic int extreme_signed(int bits);
+    int offset;
+    offset = int'($urandom_range(0, 15));
+    if ($urandom_range(0, 1) == 1) begin
+      return (1 << (bits - 1)) - 1 - offset;
+    end
+    return offset - (1 << (bits - 1));
+  endfunction
+
   // one network: weight[layer][input][neuron]
   class nsu_net;
     byte weight [3][16][16];
@@ -443,6 +453,8 @@ package nsu_tb_ref;
 
     // Style 0 picks each layer's shift from sample inputs, so that most outputs are
     // neither zero nor clamped. Style 1 mixes in extreme scales, shifts and biases.
+    // Style 2 has small weights and biases and shifts 0 to 3 with a fitted scale, so
+    // that the low product bits decide the rounding.
     static function nsu_net random_net(int style);
       nsu_net net;
       int samples [16][16];
@@ -460,11 +472,11 @@ package nsu_tb_ref;
       for (int layer = 0; layer < 3; layer++) begin
         for (int c = 0; c < 16; c++) begin
           for (int j = 0; j < 16; j++) begin
-            net.weight[layer][c][j] = (j < layer_neurons(layer)) ? byte'(random_signed(8)) : 8'sd0;
+            net.weight[layer][c][j] = (j < layer_neurons(layer)) ? byte'(random_signed((style == 2) ? 4 : 8)) : 8'sd0;
           end
         end
         for (int j = 0; j < 16; j++) begin
-          net.bias[layer][j] = (j < layer_neurons(layer)) ? random_signed((style == 1) ? 20 : 15) : 0;
+          net.bias[layer][j] = (j < layer_neurons(layer)) ? random_signed((style == 1) ? 20 : (style == 2) ? 10 : 15) : 0;
         end
         net.scale[layer] = int'($urandom_range(256, 65535));
         peak = 1;
@@ -486,6 +498,10 @@ package nsu_tb_ref;
         net.shift[layer] = 0;
         while (net.shift[layer] < 31 && ((peak * net.scale[layer]) >>> (8 + net.shift[layer])) > target) begin
           net.shift[layer]++;
+        end
+        if (style == 2) begin
+          net.shift[layer] = int'($urandom_range(0, 3));
+          net.scale[layer] = clamp((longint'(target) << (8 + net.shift[layer])) / peak, 1, 65535);
         end
         if (style == 1) begin
           choice = int'($urandom_range(0, 5));
@@ -524,6 +540,7 @@ package nsu_tb_ref;
     endfunction
 
     // Small coefficients give view terms that vary across a tile, large ones clamp.
+    // Extreme ones, near the ends of their ranges, reach the top bits of the sum.
     function void random_view();
       int style;
       for (int i = 0; i < 4; i++) begin
@@ -532,6 +549,10 @@ package nsu_tb_ref;
           view.a[i] = random_signed(16);
           view.b[i] = random_signed(16);
           view.c[i] = random_signed(24);
+        end else if (style == 1) begin
+          view.a[i] = extreme_signed(16);
+          view.b[i] = extreme_signed(16);
+          view.c[i] = extreme_signed(24);
         end else begin
           view.a[i] = random_signed(7);
           view.b[i] = random_signed(7);
@@ -641,6 +662,13 @@ package nsu_tb_ref;
         p.beats.push_back(noise_beat());
       end
       return p;
+    endfunction
+
+    // every data beat starts with a tile type, so that a beat taken as a header starts a tile
+    static function void set_tile_types(nsu_packet p);
+      for (int i = 1; i < p.beats.size(); i++) begin
+        p.beats[i][3:0] = 4'h1;
+      end
     endfunction
 
     static function void set_position(nsu_packet p, int tile_x, int tile_y);
