@@ -1,5 +1,28 @@
 include = "signoff/conure_nsu.limits.toml"
 design = "design.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/conure_nsu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/conure_nsu.sdc"]
+
+[files]
+synth = "build/flow/conure_nsu/results/asap7/conure_nsu/base/1_2_yosys.v"
+odb = "build/flow/conure_nsu/results/asap7/conure_nsu/base/6_final.odb"
+gds = "build/flow/conure_nsu/results/asap7/conure_nsu/base/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"
+
+[[macro]]
+name = "nsu_cluster"
+lef = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster.lef"
+lib = { slow = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster_typ.lib" }
+
+[[macro]]
+name = "nsu_feed"
+lef = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed.lef"
+lib = { slow = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed_typ.lib" }

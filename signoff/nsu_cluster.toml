@@ -1,5 +1,44 @@
 include = "signoff/nsu_cluster.limits.toml"
 design = "designs/nsu_cluster.json"
 
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/nsu_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/nsu_cluster.sdc"]
+
+# Partition port budgets. Every port is registered inside, so the outside (the
+# top's channel to the farthest copy) takes 60% of the period; scan_en takes 30%
+# in functional mode, since it is static there and feeds every scan flop.
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[files]
+synth = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/1_2_yosys.v"
+odb = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/6_final.odb"
+gds = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/6_final.gds"
+
 [[macro]]
 name = "fakeram_256x128"

@@ -17,7 +17,12 @@ if {$sdc_mode eq "shift"} {
   set fab_period 1250
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 27 [get_clocks core_clk]
+# shift mode takes the fabric clock's larger setup uncertainty for both clocks
+if {$sdc_mode eq "shift"} {
+  set_clock_uncertainty -setup 38 [get_clocks core_clk]
+} else {
+  set_clock_uncertainty -setup 27 [get_clocks core_clk]
+}
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 create_clock -name fab_clk -period $fab_period [get_ports fab_clk]
@@ -48,7 +53,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 source /opt/signoff/sdc.tcl

@@ -14,7 +14,12 @@ if {$sdc_mode eq "shift"} {
   set core_period 909
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-set_clock_uncertainty -setup 27 [get_clocks core_clk]
+# shift mode takes the fabric clock's larger setup uncertainty for both clocks
+if {$sdc_mode eq "shift"} {
+  set_clock_uncertainty -setup 38 [get_clocks core_clk]
+} else {
+  set_clock_uncertainty -setup 27 [get_clocks core_clk]
+}
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # mode
@@ -28,6 +33,11 @@ if {$sdc_mode eq "func"} {
 
 # drivers and loads; clock ports get no driving cell, which the timing model would add to every arc
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The partition's timing views are written without a clock driver, because the
+# timing model would add its delay to every arc; sign-off and the flow drive it.
+if {![info exists ::env(NSU_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports -quiet {core_clk fab_clk}]
+}
 set_load 5 [all_outputs]
 
 # derates: 5% OCV, 10% on the SRAM, whose only timing view is typical
@@ -37,7 +47,6 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 source /opt/signoff/sdc.tcl
