@@ -48,6 +48,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/spare_reach.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

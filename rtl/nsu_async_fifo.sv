@@ -31,6 +31,8 @@ module nsu_async_fifo #(
   logic [DEPTH_LOG2:0] wr_gray_at_rd;
   logic                wr_push;
   logic                rd_pop;
+  logic                wr_open;
+  logic                rd_open;
 
   // write half
   assign wr_push = wr_valid & wr_ready;
@@ -59,8 +61,14 @@ module nsu_async_fifo #(
     .q     (rd_gray_at_wr)
   );
 
+  // Each half opens one cycle after its reset ends, so that no port path runs
+  // from a reset input to ready or valid.
+  always_ff @(posedge wr_clk) begin
+    wr_open <= wr_rst_n;
+  end
+
   // full when the pointers differ in the two top bits only
-  assign wr_ready = wr_rst_n & (wr_gray != {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]});
+  assign wr_ready = wr_open & (wr_gray != {~rd_gray_at_wr[DEPTH_LOG2:DEPTH_LOG2-1], rd_gray_at_wr[DEPTH_LOG2-2:0]});
 
   // read half
   assign rd_pop = rd_valid & rd_ready;
@@ -83,7 +91,11 @@ module nsu_async_fifo #(
     .q     (wr_gray_at_rd)
   );
 
-  assign rd_valid = rd_rst_n & (rd_gray != wr_gray_at_rd);
+  always_ff @(posedge rd_clk) begin
+    rd_open <= rd_rst_n;
+  end
+
+  assign rd_valid = rd_open & (rd_gray != wr_gray_at_rd);
   assign rd_data = store[rd_bin[DEPTH_LOG2-1:0]];
 
 endmodule

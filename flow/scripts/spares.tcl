@@ -76,8 +76,9 @@ proc ::spare_nearest {x y blocked core} {
   return {}
 }
 
-# the cell farthest from any group: distance, name and centre
-proc ::spare_worst {block sites dbu} {
+# the cell farthest from any group: distance, name and centre; cells that global
+# placement left over a macro are skipped, since legalization moves them
+proc ::spare_worst {block sites dbu blocked} {
   set worst {0.0 "" 0 0}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} {
@@ -86,6 +87,16 @@ proc ::spare_worst {block sites dbu} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set covered 0
+    foreach area $blocked {
+      lassign $area bx0 by0 bx1 by1
+      if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+        set covered 1
+      }
+    }
+    if {$covered} {
+      continue
+    }
     set nearest 1e9
     foreach site $sites {
       set nearest [expr {min($nearest, hypot($x - [lindex $site 1], $y - [lindex $site 2]))}]
@@ -171,7 +182,7 @@ if {$::env(DESIGN_NAME) eq "nsu_cluster"} {
 
 # a grid node moved out of a macro can leave a corner uncovered: add groups there
 for {set extra 0} {$extra < 20} {incr extra} {
-  lassign [::spare_worst $block $sites $dbu] distance name x y
+  lassign [::spare_worst $block $sites $dbu $blocked] distance name x y
   if {$distance <= $reach_limit - 2} {
     break
   }
@@ -257,9 +268,9 @@ foreach object $untouchable {
 }
 
 # every cell within reach of a group
-set worst [::spare_worst $block $sites $dbu]
+set worst [::spare_worst $block $sites $dbu $blocked]
 lassign $worst worst worst_name
-utl::info FLW 913 [format "spares: %d groups of %d gate sets and flops, %d cells (%.2f%% of %.0f um2); farthest cell %.1f um from a group (%s)" \
+utl::info FLW 913 [format "spares: %d groups of %d gate sets and flops, %d cells (%.2f%% of %.0f um2); farthest cell %.1f um from a group (%s); judged again after detailed placement" \
   [llength $sites] $copies $spare_count [expr {100.0 * $copies * [llength $sites] * $set_area / $cell_area}] $cell_area $worst $worst_name]
 if {$worst > $reach_limit} {
   utl::error FLW 914 [format "spares: %s is %.1f um from the nearest group, more than %.0f um" $worst_name $worst $reach_limit]
