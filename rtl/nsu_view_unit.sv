@@ -124,6 +124,8 @@ module nsu_view_unit
     logic signed [VALUE_WIDTH-1:0] row_add_a;
     logic signed [VALUE_WIDTH-1:0] row_add_b;
     logic signed [VALUE_WIDTH-1:0] row_next;
+    logic signed [VALUE_WIDTH-1:0] corner_offset;
+    logic signed [VALUE_WIDTH-1:0] pixel_offset;
     logic signed [VALUE_WIDTH-1:0] pixel_value;
     logic signed [VALUE_WIDTH-9:0] pixel_scaled;
     logic [7:0]                    term;
@@ -167,7 +169,22 @@ module nsu_view_unit
     end
 
     // pixel: position k adds k mod 2 to X and k div 2 to Y
-    assign pixel_value = quad_value + (pixel_position[0] ? a : '0) + (pixel_position[1] ? b : '0);
+    // A + B is registered, so that the pixel sum has two operands. A and B only
+    // change at a configuration's end, long before the next tile's first pixel.
+    always_ff @(posedge core_clk) begin
+      corner_offset <= a + b;
+    end
+
+    always_comb begin
+      case (pixel_position)
+        2'd0: pixel_offset = '0;
+        2'd1: pixel_offset = a;
+        2'd2: pixel_offset = b;
+        default: pixel_offset = corner_offset;
+      endcase
+    end
+
+    assign pixel_value = quad_value + pixel_offset;
     assign pixel_scaled = pixel_value[VALUE_WIDTH-1:8];
 
     always_comb begin
