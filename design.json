@@ -85,7 +85,9 @@
   "spec": "doc/interface.rst",
   "model": "model/nsu_model.py",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "nsu_cluster",
+    "nsu_feed"
   ],
   "platform": "asap7",
   "lineage": {

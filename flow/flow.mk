@@ -57,9 +57,9 @@ $(eval $(call level_targets,top,conure_nsu))
 # the top's view of a partition: LEF of the placed block, Liberty at the slow corner alone
 .PHONY: cluster-abstract feed-abstract
 cluster-abstract: cluster-place
-	$(call orfs,nsu_cluster) ABSTRACT_SOURCE=3_place do-generate_abstract
+	$(call orfs,nsu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views
 feed-abstract: feed-place
-	$(call orfs,nsu_feed) ABSTRACT_SOURCE=3_place do-generate_abstract
+	$(call orfs,nsu_feed) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views
 
 top-synth: cluster-abstract feed-abstract
 

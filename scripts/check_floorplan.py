@@ -23,6 +23,7 @@ UTILIZATION_OVER = 3.0
 UTILIZATION_UNDER = 15.0
 EDGE_TOLERANCE = 2.0
 KEEPOUT_SHARE = (3.5, 4.5)
+CHANNEL_MAX = 12.0
 FILL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP"}
 
 
@@ -73,6 +74,9 @@ def check_utilization(report, block, plan, um):
         elif master.getType() not in FILL_TYPES:
             cell_area += um(master.getWidth()) * um(master.getHeight())
     utilization = 100.0 * cell_area / (core_area - macro_area)
+    if plan["level"] == "conure_nsu":
+        report.item(True, "utilization", f"{utilization:.1f}% of the free core; the top has no target, its channels are checked")
+        return
     target = 100.0 * plan["utilization_target"]
     ok = target - UTILIZATION_UNDER <= utilization <= target + UTILIZATION_OVER
     report.item(ok, "utilization", f"{utilization:.1f}% of the free core (target {target:.0f}%, "
@@ -143,6 +147,24 @@ def check_keepout(report, block, plan, um):
         if um(box.xMax()) > x0 and um(box.xMin()) < x1 and um(box.yMax()) > y0 and um(box.yMin()) < y1:
             inside += 1
     report.item(inside == 0, "keep-out empty", f"{inside} cells inside")
+
+
+def check_channels(report, block, plan, um):
+    if plan["level"] != "conure_nsu":
+        report.item(True, "channels", "none at this level")
+        return
+    boxes = {inst.getName(): inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock()}
+    x0, y0, x1, y1 = plan["keepout"]
+    gaps = {
+        "SW cluster to feed": um(boxes["u_feed"].xMin()) - um(boxes["u_cluster_sw"].xMax()),
+        "feed to SE cluster": um(boxes["u_cluster_se"].xMin()) - um(boxes["u_feed"].xMax()),
+        "NW cluster to keep-out": x0 - um(boxes["u_cluster_nw"].xMax()),
+        "keep-out to NE cluster": um(boxes["u_cluster_ne"].xMin()) - x1,
+        "west clusters": um(boxes["u_cluster_nw"].yMin()) - um(boxes["u_cluster_sw"].yMax()),
+        "east clusters": um(boxes["u_cluster_ne"].yMin()) - um(boxes["u_cluster_se"].yMax()),
+    }
+    for name, gap in gaps.items():
+        report.item(0 < gap <= CHANNEL_MAX + 0.001, f"channel {name}", f"{gap:.2f} um (at most {CHANNEL_MAX:g})")
 
 
 def check_pins(report, block, plan, um):
@@ -298,6 +320,7 @@ def main():
     checks = [
         lambda: check_utilization(report, block, plan, um),
         lambda: check_keepout(report, block, plan, um),
+        lambda: check_channels(report, block, plan, um),
         lambda: check_pins(report, block, plan, um),
         lambda: check_macros(report, block, plan, um),
         lambda: check_layers(report, block, plan, args.level),

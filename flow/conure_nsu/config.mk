@@ -18,3 +18,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export PLACE_DENSITY = 0.55
+
+# timing-driven placement buffers the buses to the four clusters where their wires
+# cross the feed; legalizing those buffers takes more than the default 27 um
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}

@@ -1,6 +1,11 @@
 # The respin's rounding change reads the requantizer's LSB and sticky registers, which
 # have no load in the base stepping. Keep them, and the cells that drive their nets,
-# from the floorplan's dead-logic removal.
+# from the floorplan's dead-logic removal. Supplies are joined first, because
+# global_connect skips dont_touch cells.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
 set block [ord::get_db_block]
 set kept 0
 foreach net [$block getNets] {

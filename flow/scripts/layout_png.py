@@ -18,6 +18,13 @@ UNIT_COLORS = [
     ("u_weight_store", (150, 90, 200)),
     ("u_sequencer", (20, 170, 190)),
     ("u_gbuf_fill", (200, 200, 40)),
+    ("u_stream_slice", (40, 170, 90)),
+    ("u_distribution", (60, 120, 220)),
+    ("u_quad_collector", (20, 170, 190)),
+    ("u_rgba_pack", (240, 150, 20)),
+    ("u_color_buffer", (150, 90, 200)),
+    ("u_flush", (200, 200, 40)),
+    ("u_axi_master", (40, 170, 90)),
 ]
 OTHER = (150, 150, 150)
 MACRO = (70, 70, 70)

@@ -1,8 +1,8 @@
 # Conure-NSU top-level constraints, in ps and fF
 #
 # Modes come from SIGNOFF_MODE: func and shift hold scan_en and test_mode by
-# case analysis, and the flow (no mode set) leaves them free so that shift
-# and reset bypass paths get hold repair.
+# case analysis. The flow (no mode set) times the functional clocks with
+# scan_en free, so that shift paths get hold repair, and test_mode at 0.
 set sdc_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
@@ -34,6 +34,9 @@ if {$sdc_mode eq "func"} {
   # functional mode: scan shift is off
   set_case_analysis 0 [get_ports scan_en]
   # functional mode: reset synchronizers in use
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$sdc_mode eq "flow"} {
+  # the flow: reset synchronizers in use; the bypass is timed in shift mode at 10 ns
   set_case_analysis 0 [get_ports test_mode]
 } elseif {$sdc_mode eq "shift"} {
   # shift mode: the tester holds scan_en high
@@ -95,7 +98,7 @@ if {$sdc_mode eq "shift"} {
   set core_test_budget [expr {0.5 * $core_period}]
   set fab_test_budget [expr {0.5 * $fab_period}]
 }
-set core_test_inputs [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[11]}]
+set core_test_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[11]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[11]}]
 set_input_delay {*}$core_outside -max $core_test_budget $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
@@ -105,17 +108,31 @@ set_input_delay {*}$fab_outside -max $fab_test_budget [get_ports {scan_in[10] sc
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[10] scan_in[12]}]
 set_output_delay {*}$fab_outside -max $fab_test_budget [get_ports {scan_out[10] scan_out[12]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[10] scan_out[12]}]
+if {$sdc_mode eq "flow"} {
+  # scan_en is static in functional operation and its setup is judged in shift mode
+  # at 10 ns; the flow keeps it free for hold repair only, with two cycles for setup
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  # hold stays at the launch edge of the two-cycle setup above
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
+}
 
-# asynchronous resets, south edge
+# resets, south edge
 #
 # Both resets assert asynchronously and are released through synchronizers,
-# so they have no clock. Their path to the synchronizers (and, in test mode,
-# through the bypass to the logic) is bounded, with no hold check.
-
-# reset pins to the synchronizers and the bypass
-set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
-# asynchronous assertion has no hold relation
-set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+# so they have no clock. Their path to the synchronizers is bounded, with no
+# hold check. In shift mode the synchronizers are bypassed and the tester
+# drives the resets as data.
+if {$sdc_mode eq "shift"} {
+  set_input_delay {*}$core_outside -max 2000 [get_ports core_rst_n]
+  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
+  set_input_delay {*}$fab_outside -max 2000 [get_ports fab_rst_n]
+  set_input_delay {*}$fab_outside -min 0 [get_ports fab_rst_n]
+} else {
+  # reset pins to the synchronizers
+  set_max_delay 900 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+  # asynchronous assertion has no hold relation
+  set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+}
 
 # clock crossings
 #
