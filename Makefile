@@ -40,13 +40,13 @@ function: | build
 
 CLUSTER_RESULTS := build/flow/nsu_cluster/results/asap7/nsu_cluster/base
 FEED_RESULTS := build/flow/nsu_feed/results/asap7/nsu_feed/base
-TOP_RESULTS := build/flow/conure_nsu/results/asap7/conure_nsu/base
+TOP_EARLY_RESULTS := build/flow/conure_nsu_early/results/asap7/conure_nsu/base
 
 # constraints and taps of every level before routing: the cluster on its globally
 # placed database, the feed and the top on their synthesized netlists
 early-all: ci-flow feed-synth top-synth-early
 	$(SIGNOFF) run signoff/nsu_cluster.toml --early $(CLUSTER_RESULTS)/3_3_place_gp.odb --out build/signoff-ci/nsu_cluster-early
 	$(SIGNOFF) run signoff/nsu_feed.toml --early $(FEED_RESULTS)/1_2_yosys.v --out build/signoff-ci/nsu_feed-early
-	$(SIGNOFF) run signoff/conure_nsu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff-ci/conure_nsu-early
+	$(SIGNOFF) run signoff/conure_nsu.toml --early $(TOP_EARLY_RESULTS)/1_2_yosys.v --out build/signoff-ci/conure_nsu-early
 
-ci: generated model-test function early-all
+ci: generated model-test function early-all floorplan-check

@@ -63,6 +63,12 @@ feed-abstract: feed-place
 
 top-synth: cluster-abstract feed-abstract
 
+# the top's netlist before the partitions are placed, for sign-off's early checks
+.PHONY: top-synth-early
+top-synth-early:
+	$(call orfs,conure_nsu) NSU_TOP_EARLY=1 WORK_HOME=$(FLOW_BUILD)/conure_nsu_early \
+	  $(FLOW_BUILD)/conure_nsu_early/results/asap7/conure_nsu/base/1_2_yosys.v
+
 # CI: the cluster through global placement, with the flow's checks as errors
 .PHONY: ci-flow
 ci-flow: cluster-floorplan

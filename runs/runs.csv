@@ -1,9 +1,14 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-22-cluster-synth,nsu_cluster,synth,,,,,,3083.6,24695,16 lanes; 3070 flops; SLVT 28.3%; SRAMs not counted
-2026-12-22-feed-synth,nsu_feed,synth,,,,,,2334.2,18223,3268 flops; SLVT 33.5%; SRAMs not counted
-2026-12-22-top-synth,conure_nsu,synth,,,,,,1635.4,13264,own cells; 2195 flops; SLVT 39.6%; partitions and SRAMs not counted
+2026-12-22-feed-synth-1,nsu_feed,synth,,,,,,2334.2,18223,3268 flops; SLVT 33.5%; SRAMs not counted
 2026-12-22-cluster-place-1,nsu_cluster,place,20.5,0,5.9,,,3099.6,24727,ideal clocks; worst path scan_en to clock gate SE
-2026-12-22-feed-place,nsu_feed,place,-444.4,-444.4,26.7,,,2370.9,18490,ideal clocks; only st_ready fails (combinational from rst_xfab_n); SLVT 26.6%
+2026-12-22-feed-place-1,nsu_feed,place,-444.4,-444.4,26.7,,,2370.9,18490,ideal clocks; only st_ready fails (combinational from rst_xfab_n); SLVT 26.6%
+2026-12-22-ci-flow,nsu_cluster,global place,,,,,,,,CI checks pass; each detector seen failing once (2026-12-22-ci-flow-checks.rst)
 2026-12-22-cluster-place-2,nsu_cluster,place,67.6,0,5.9,,,3108.5,24798,ideal clocks; scan_en budget 30%; rq_lsb and rq_sticky kept; SLVT 23.8%
-2026-12-22-ci-flow,nsu_cluster,global place,,,,,,,,CI checks pass; each detector seen failing once (runs/2026-12-22-ci-flow-checks.rst)
-2026-12-22-top-place-1,conure_nsu,place,-331.6,-56284.4,15.9,,,1651.7,12953,ideal clocks; test_mode and scan_en paths at functional period; SLVT 30.2%
+2026-12-22-feed-synth-2,nsu_feed,synth,,,,,,2279.3,17267,new FIFO and view unit RTL; SLVT 36.4%
+2026-12-22-feed-place-2,nsu_feed,place,-20.6,-222.1,14.3,,,2306.4,17596,ideal clocks; view unit terms and sequencer rq_layer; SLVT 29.5%
+2026-12-22-top-synth,conure_nsu,synth,,,,,,1635.4,13264,own cells; 2195 flops; SLVT 39.6%; partitions and SRAMs not counted
+2026-12-22-top-place-1,conure_nsu,place,-331.6,-56284.4,15.9,,,1651.7,12953,test_mode and reset bypass timed at the functional period
+2026-12-22-top-place-2,conure_nsu,place,-394.3,-16060.8,-727.4,,,1742.8,13404,failures only at partition pins: views from pre-CTS partitions (680 ps model clock delay); own paths pass; SLVT 29.2%
+2026-12-22-cluster-cts,nsu_cluster,cts,-212.1,-6714.6,,,,,,first tree; ORFS report not analyzed (may predate the POST_CTS SDC re-read)
+2026-12-22-feed-cts,nsu_feed,cts,-322.8,-60969.1,,,,,,first tree; worst is scan_en hold against a 330 ps tree with 0 input delay; not analyzed

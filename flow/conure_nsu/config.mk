@@ -7,9 +7,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # The partitions' abstracts: LEF of the placed block and Liberty at the slow corner
 # (ORFS names it _typ with one corner loaded). Synthesis takes the partitions from them.
+# NSU_TOP_EARLY=1 instead takes them as black boxes from their RTL, for a netlist of
+# the top before any partition is placed.
 PARTITION_BUILD = $(abspath $(WORK_HOME)/..)
+ifeq ($(NSU_TOP_EARLY),1)
+export VERILOG_FILES := $(shell python3 $(FLOW_DIR)/rtl_files.py $(DESIGN_NAME))
+export SYNTH_BLACKBOXES = $(HARDENED_BLOCKS)
+else
 export ADDITIONAL_LEFS += $(foreach block,$(HARDENED_BLOCKS),$(PARTITION_BUILD)/$(block)/results/asap7/$(block)/base/$(block).lef)
 export ADDITIONAL_LIBS += $(foreach block,$(HARDENED_BLOCKS),$(PARTITION_BUILD)/$(block)/results/asap7/$(block)/base/$(block)_typ.lib)
+endif
 
 # signals on M1 to M7, over the partitions on M6 and M7; M8 and M9 carry power
 export MIN_ROUTING_LAYER = M2
