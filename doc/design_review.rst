@@ -5,12 +5,14 @@ The plan was reviewed against the requirements before design work, and this
 table keeps the findings. Each finding has the case that failed, its
 severity, the change made to the design or the reason for none, and the test
 or run that covers it. Section names refer to the Conure-NSU design
-specification and the Conure-NSU interface. None of the covering tests or
-runs exists yet, so every row is marked as planned.
+specification and the Conure-NSU interface. The status column gives the
+result of the covering test or run on the design as it now stands, where it
+has run; the bench results are from the twelve runs of the top-level bench
+listed in ``design.json``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 30 20 6
+   :widths: 5 26 8 26 19 16
 
    * - No.
      - Failing case
@@ -28,7 +30,7 @@ runs exists yet, so every row is marked as planned.
        mirrored so that all four face it (specification, Floorplan).
      - Floorplan check (pin sides, macro orientation), global route of the
        cluster with no overflow
-     - Planned
+     - Floorplan check passes on the placed cluster and top; global route not run yet
    * - R2
      - A 76 x 92 um cluster has 76 x 92 - 2,809 = 4,183 um2 beside its SRAMs,
        so 22,000 cells at 0.12 um2 fill 63% of it against a target of 52%.
@@ -39,7 +41,7 @@ runs exists yet, so every row is marked as planned.
        derived again from the first synthesis (specification, Sizes).
      - Cell and area report of the first synthesis, utilization check on the
        placed and routed partitions
-     - Planned
+     - Cluster 24,695 cells at first synthesis, outlines derived from it; utilization on the routed databases not measured yet
    * - R3
      - A layer of 16 neurons needs ceil(16 / LANES) passes. 12 lanes give 80
        cycles a quad, not the 64 that scaling by 16 / 12 promises, and the GPU
@@ -48,7 +50,7 @@ runs exists yet, so every row is marked as planned.
      - LANES is 16 or 8 only, 48 or 80 MAC cycles a quad.
      - +test=workload (figures ``quad_cycles`` and ``lanes``) against the top's
        throughput goal
-     - Planned
+     - Passes: 48.09 cycles a quad at 16 lanes
    * - R4
      - A partial set left the other networks' words stale. A swap that kept
        the network index skipped the bias and scale copy, so new weights ran
@@ -60,7 +62,7 @@ runs exists yet, so every row is marked as planned.
        copy runs on every change of set or network, and a tile with an
        unloaded network retires with error bit 1.
      - +test=weights
-     - Planned
+     - Passes
    * - R5
      - A core reset alone reset only one half of every crossing. The parser
        read stale beats from the middle of a packet as a header, the write
@@ -74,7 +76,7 @@ runs exists yet, so every row is marked as planned.
      - +test=core_reset, +test=fab_reset, +test=both_resets (each reset in
        mid-traffic, during a stalled AW handshake, mid-burst, and an access
        in the first cycle after it)
-     - Planned
+     - Passes
    * - R6
      - A clock gate's enable reset to 0 on the first edge and froze the flops
        behind it with their old state, for example a stale result valid. A
@@ -84,7 +86,7 @@ runs exists yet, so every row is marked as planned.
        reset.
      - Four-state reset simulation, reset runs from random start states
        (gatesim)
-     - Planned
+     - Planned: neither the four-state simulation nor gatesim has run
    * - R7
      - The kit's SRAM model drives unknown read data in every cycle with
        ``ce_in`` low, so a G-buffer word read once and used for 16 cycles was
@@ -94,7 +96,7 @@ runs exists yet, so every row is marked as planned.
        ``rd_out`` is never used later.
      - Every bench run on RTL with the behavioural SRAM model, and gatesim
        with the kit's model
-     - Planned
+     - Bench passes on RTL with the behavioural model; gatesim not run yet
    * - R8
      - A status record issued right after burst 15 could become visible
        before burst 12 had landed, and an SLVERR on burst 3 still released
@@ -104,7 +106,7 @@ runs exists yet, so every row is marked as planned.
        error bit 3 for any response other than OKAY, and the buffer is
        released on the record's own response.
      - +test=axi (delayed responses, an injected SLVERR)
-     - Planned
+     - Passes
    * - R9
      - A tile packet that ended after 700 of its 768 data beats never filled
        its bank, or, with ``tlast`` ignored, shifted every later tile by 91
@@ -113,7 +115,7 @@ runs exists yet, so every row is marked as planned.
      - The parser checks the beat count at ``tlast``, the loaded bit and 4 KB
        alignment, and a bad tile retires in order with its error bits.
      - +test=packets (short, long and misaligned packets, then good tiles)
-     - Planned
+     - Passes
    * - R10
      - The spare mix had no OA21, so change (a) took OAI21 and INV. At 25 um
        from the rounding logic that cost about 105 ps against a 60 ps
@@ -126,7 +128,7 @@ runs exists yet, so every row is marked as planned.
        ``rq_guard``, ``rq_lsb`` and ``rq_sticky`` at SS.
      - Requantizer reserve timing script on the base routed database, spare
        coverage check, sign-off of the respin
-     - Planned
+     - Spare groups with OA21 placed, one beside each requantizer; the reserve script is not written yet
    * - R11
      - A top fed at one point a pad used a 1.8% share at about 60 mW, while a
        partition fed over its M5 straps drops about 0.2%. Adding 3 mW for
@@ -137,7 +139,7 @@ runs exists yet, so every row is marked as planned.
        taken from its Liberty alone.
      - Sign-off check ir at every level, with the feed points in the top's
        configuration
-     - Planned
+     - Planned: no level is routed yet
    * - R12
      - The locked cell limits (44,000, 38,000 and 20,000) are twice the
        estimates of 22,000, 19,000 and 10,000.
@@ -148,7 +150,7 @@ runs exists yet, so every row is marked as planned.
        synthesis.
      - Sign-off check size (figure ``logic_cells``) and the cell count of
        every synthesis against the estimates
-     - Planned
+     - Counts recorded at the first synthesis of every level; the size check has not run
    * - R13
      - At 96 + 4 cycles a pair plus the bias copy, a tile took 50.04 cycles a
        quad, over the target of 50.
@@ -157,28 +159,28 @@ runs exists yet, so every row is marked as planned.
        after the sums of L1(A) are readable. A tile then takes 48.1 cycles a
        quad (specification, Tile timing and throughput).
      - +test=workload with a network change on every tile
-     - Planned
+     - Passes: 48.09 cycles a quad
    * - R14
      - With synchronous reset the AXI valids keep their value, or are
        unknown, until the first fab_clk edge of a fab reset.
      - Minor
      - The interface states that the valids are low from the first edge.
      - Four-state reset simulation, +test=fab_reset
-     - Planned
+     - +test=fab_reset passes; the four-state simulation has not run
    * - R15
      - A bias and scale copy at a tile boundary could overwrite the layer-2
        scale while L3(B) of the previous tile was still in the requantizer.
      - Minor
      - The copy starts after that drain.
      - +test=workload with a network change on every tile, +test=weights
-     - Planned
+     - Passes
 
 A later reading of the plan found four more cases, which the design and the
 interface now cover.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 9 30 20 6
+   :widths: 5 26 8 26 19 16
 
    * - No.
      - Failing case
@@ -197,7 +199,7 @@ interface now cover.
        its last weights (interface, Weight sets).
      - +test=weights (the sequence T1, C1, T2, C2, checked against the
        reference model), +test=random
-     - Planned
+     - Passes
    * - R17
      - A core reset reset the core half of the AXI FIFO, so the fab side saw
        the FIFO as not empty and would send stale words with their strobes
@@ -208,7 +210,7 @@ interface now cover.
        the core is released after that.
      - +test=core_reset (reset with words in the AXI FIFO and mid-burst),
        four-state reset simulation
-     - Planned
+     - +test=core_reset passes; the four-state simulation has not run
    * - R18
      - A core reset in the middle of a stream packet could hang the unit,
        with ``s_axis_tready`` low for ever while it waited for the rest of
@@ -220,7 +222,7 @@ interface now cover.
        accepted and discarded through ``tlast``.
      - +test=core_reset (a reset at each beat of a tile packet, then the next
        packet), +test=both_resets
-     - Planned
+     - Passes
    * - R19
      - A cut configuration packet left a half-written network marked as
        loaded.
@@ -229,7 +231,7 @@ interface now cover.
        header, and bits are set only at a ``tlast`` on exactly the right beat.
      - +test=packets (a cut configuration packet, then a tile of one of its
        networks retires with error bit 1), +test=weights
-     - Planned
+     - Passes
 
 Any later change to the architecture is reviewed in the same way, and its
 findings are added here.
