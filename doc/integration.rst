@@ -4,14 +4,25 @@ Conure-NSU integration notes
 Conure-NSU is the neural deferred-shading unit of the GPU. It takes tiles from
 the rasterizer on a 128-bit AXI4-Stream and writes RGBA8 tiles and their status
 records to the L2 through a 128-bit AXI4 write master. The GPU places eight
-units. Each is delivered as one hard block, ``conure_nsu``, of about
-300 x 210 um in ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV and hold
-also at FF.
+units. Each is delivered as one hard block, ``conure_nsu``, of
+324.0 x 231.12 um in ASAP7, signed off at SS (0.63 V, 100 C) with 5% OCV and
+hold also at FF.
 
 These notes give what the chip needs to place, connect and test the unit. The
 port behaviour is specified in the Conure-NSU interface, and the design in the
-Conure-NSU design specification. Nothing has been synthesized or placed yet.
-Sizes are estimates from the specification, and every view below is planned.
+Conure-NSU design specification, which derives every size quoted here.
+
+Every level has been synthesized and placed once, and the outline, pins and
+keep-out below are those of the placed top. What exists so far:
+
+- A placed database of each level (cluster, feed and top), with ideal clocks.
+- A first clock tree of each partition, not yet analyzed.
+- No routed database at any level.
+- No hand-off view (see Hand-off views).
+
+The placed top does not yet give a measure of its timing, because it was
+placed on partition views written before the partitions had clock trees
+(run record "Top level placed on the partitions' abstracts").
 
 Levels
 ------
@@ -23,18 +34,22 @@ Levels
      - Hardened
      - Inside the unit
      - Cells (estimate)
+     - Cells (synthesized)
    * - conure_nsu
      - The block that the chip places
      - Top logic, channels, two color buffer SRAMs
-     - 10,000 of its own, 117,000 placed
+     - 10,000 of its own, 117,000 in all
+     - 13,264 of its own, 129,311 in all
    * - nsu_feed
      - Once, inside conure_nsu
      - Placed once, two weight SRAMs
      - 19,000
+     - 17,267
    * - nsu_cluster
      - Once, inside conure_nsu
      - Placed four times, two G-buffer SRAMs each
      - 22,000
+     - 24,695
 
 The chip sees only ``conure_nsu``. Its views include the partitions.
 
@@ -73,9 +88,10 @@ port registers. The SDC of the hand-off gives these budgets.
 
 The throughput of 88 Mpixel/s a unit assumes core_clk at 1.1 GHz, and scales
 with it. With 16 MAC lanes a cluster, eight units give 704 Mpixel/s against
-the 664 Mpixel/s of two 1920x1920 eyes at 90 Hz. The lane count is fixed at the
-first synthesis. With 8 lanes a unit gives 55 Mpixel/s, and the GPU needs 13
-units.
+the 664 Mpixel/s of two 1920x1920 eyes at 90 Hz. The first synthesis fixed
+the lane count at 16. The workload run of the testbench measures 48.09
+core_clk cycles a quad with a network change on every tile, which is
+4 x 1100 / 48.09 = 91.5 Mpixel/s a unit at 1.1 GHz.
 
 Resets
 ------
@@ -151,15 +167,18 @@ Floorplan
    * - Item
      - Value
    * - Outline
-     - 300 x 210 um (63,000 um2), origin at the south-west corner
+     - 324.0 x 231.12 um (74,883 um2, 1.40:1), origin at the south-west
+       corner
    * - Stream pins
-     - West edge, M4, centred at y = 105 um
+     - West edge, M4, y = 105.6 to 125.5 um
    * - AXI4 pins
-     - East edge, M4, centred at y = 105 um, between the color buffer SRAMs
+     - East edge, M4, y = 103.5 to 127.6 um, between the color buffer SRAMs
+       (88.90 to 142.27 um)
    * - Clock, reset and test pins
-     - South edge, M5, within x = 114 to 166 um
+     - South edge, M5, within x = 123.12 to 180.14 um
    * - Keep-out for the thermal sensor and process monitor
-     - x = 114 to 166 um, y = 157 to 205 um (52 x 48 um, 4% of the die)
+     - x = 123.12 to 180.14 um, y = 173.73 to 226.26 um (57.02 x 52.53 um,
+       4.0% of the die)
    * - Layers
      - Signals on M1 to M7, power on M8 and M9
    * - Power pads
@@ -168,10 +187,14 @@ Floorplan
      - 3% of the supply on each rail at SS, 2.4% in the top and 0.6% in each
        partition
 
+These figures replace the plan's first estimate of a 300 x 210 um outline
+with a 52 x 48 um keep-out. The pin positions are those of the placed top. The
+outline can still change if a later synthesis changes the partitions' areas.
+
 The keep-out is a placement blockage and a routing blockage on M1 to M7 inside
 the unit. The unit uses every metal layer, so the chip routes no signals over
-it. The keep-out lies 5 um inside the north edge, and how the chip wires the
-sensor and the monitor across that strip is still to be agreed.
+it. The keep-out lies 4.86 um inside the north edge, and how the chip wires
+the sensor and the monitor across that strip is still to be agreed.
 
 The unit's sign-off takes each pad as feed points on the M9 straps under it.
 The IR limit counts from those points, so the chip's own network up to the
@@ -209,7 +232,9 @@ The chain lengths and order come from the scan netlist, which is planned.
 Hand-off views
 --------------
 
-The Makefile will build these views for each stepping. None is built yet.
+The Makefile will build these views for each stepping. None is built yet,
+because no level has been routed. The partition views that the top's own
+placement uses are internal to the flow and are not hand-off views.
 
 .. list-table::
    :header-rows: 1

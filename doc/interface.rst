@@ -315,6 +315,84 @@ from the one before it, or its set may have been written since the clusters
 last took biases and scales from it. The clusters then take the new biases and
 scales after the previous tile's last layer has left the requantizer.
 
+Lockstep schedule
+-----------------
+
+The feed runs a good tile as 128 pairs of quads. Pair p (0 to 127) computes
+quad A, at G-buffer address 2p, and quad B, at address 2p + 1. The table gives
+the control word's steps within a pair with 16 lanes, in cycles at the
+cluster's input register, counted from the pair's first MAC step. Every MAC
+pass steps inputs 0 to 15 in order, with mac_first on input 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - gb_rd of quad A (gb_slot 0, address 2p)
+     - -2 (cycle 94 of the previous pair)
+   * - MAC, layer 0 of quad A, inputs 0 to 15
+     - 0 to 15
+   * - gb_rd of quad B (gb_slot 1, address 2p + 1)
+     - 14
+   * - MAC, layer 0 of quad B
+     - 16 to 31
+   * - MAC, layer 1 of quad A
+     - 32 to 47
+   * - MAC, layer 1 of quad B
+     - 48 to 63
+   * - MAC, layer 2 of quad A
+     - 64 to 79
+   * - MAC, layer 2 of quad B
+     - 80 to 95
+   * - Requantizer, layer 0 of quad A, neurons 0 to 15
+     - 18 to 33
+   * - Requantizer, layer 0 of quad B
+     - 34 to 49
+   * - Requantizer, layer 1 of quad A
+     - 50 to 65
+   * - Requantizer, layer 1 of quad B
+     - 66 to 81
+   * - Requantizer, layer 2 of quad A, neurons 0 to 3
+     - 82 to 85
+   * - Requantizer, layer 2 of quad B, neurons 0 to 3
+     - 98 to 101 (in the next pair)
+
+A pair takes 96 cycles. When the next tile is ready by then and uses the same
+set and network as the last one, its first pair starts in cycle 96 of the last
+pair, with no gap.
+When the set or the network changes, or when the set has been written since
+the clusters last took biases and scales from it, the copy comes first. It
+loads bias words 0 to 8 and then the scale word in cycles 109 to 118 after the
+start of the last pair, 8 cycles after the last requantizer step. The new
+tile's gb_rd of quad A follows in cycle 117 and its first MAC step in cycle
+119, which is 23 cycles later than without a copy. The first tile after a
+reset copies at once, since no earlier tile is in flight.
+
+With 8 lanes, layers 0 and 1 take 32 steps a quad (pass 0, then pass 1) and
+layer 2 takes 16, so a pair takes 2 x (32 + 32 + 16) = 160 cycles. This
+follows from the sequencer and has not been simulated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured in
+     - Case
+     - Cycles a tile
+     - Cycles a quad
+   * - Unit testbench of the feed (``tests/unit/run_feed.sh``)
+     - No copy between tiles
+     - 12,288
+     - 48.00
+   * - Unit testbench of the feed
+     - Copy between tiles
+     - 12,311
+     - 48.09
+   * - Top-level testbench, +test=workload
+     - Network change on every tile
+     -
+     - 48.09
+
 Order of events on shared resources
 -----------------------------------
 

@@ -10,11 +10,12 @@ is built in ASAP7 for a 1.1 GHz core clock and is signed off at SS (0.63 V,
 
 What is seen at the ports is specified in the Conure-NSU interface. This
 document explains how the unit is built and derives its main sizes and
-margins. Cell counts, areas and SRAM figures in it are estimates. The cell
-counts are first estimates that the first synthesis replaces, after which
-the outlines are derived again. SRAM timing and power rest on a typical-only
-model. No part of the design has been synthesized or placed yet, so this
-document quotes no measured result.
+margins. The plan began from estimated cell counts. Every level has since
+been synthesized and placed once, and the outlines are now derived from the
+synthesized areas. Where this document quotes a result, it names the run
+record that it comes from. Nothing has been routed yet. SRAM timing and power
+rest on a typical-only model, so every figure that depends on them is an
+estimate.
 
 Levels
 ------
@@ -30,27 +31,34 @@ name and the name of the level's sign-off configuration.
      - Hardened
      - Placements
      - Cells (estimate)
+     - Cells (synthesized)
    * - nsu_feed
      - Ingress, view unit, G-buffer fill, weight store and sequencer
      - Once
      - 1
      - 19,000
+     - 17,267
    * - nsu_cluster
      - G-buffer bank, MAC lanes, bias, ReLU and requantizer
      - Once
      - 4, one per pixel of a 2x2 quad
      - 22,000
+     - 24,695
    * - conure_nsu
      - Stream slice, distribution stage, quad collector, sigmoid and packing,
        color buffer, retirement, AXI4 write master
      - Top
      - 1
      - 10,000 of its own
+     - 13,264 of its own
 
-That is 22,000 + 19,000 + 10,000 = 51,000 unique cells and
-4 x 22,000 + 19,000 + 10,000 = 117,000 placed cells. The locked cell limits of
-the sign-off configurations are twice these estimates (see the Conure-NSU
-design review, R12).
+The estimates give 22,000 + 19,000 + 10,000 = 51,000 unique cells and
+4 x 22,000 + 19,000 + 10,000 = 117,000 placed cells. The synthesized counts
+give 24,695 + 17,267 + 13,264 = 55,226 unique cells and
+4 x 24,695 + 17,267 + 13,264 = 129,311 cells in all placements. Sizes
+explains where the counts come from and how far each is off its estimate. The locked cell limits
+of the sign-off configurations are twice the estimates (see the Conure-NSU
+design review, R12), and every synthesized count is well below them.
 
 The four clusters run in lockstep. The feed's sequencer sends one control word
 with every weight column, and all four clusters act on it in the same cycle.
@@ -73,11 +81,16 @@ its lanes. With 16 lanes, lane j holds neuron j, so a layer of 16 inputs takes
 lanes but still takes 16 cycles, one for each input.
 
 The lane count ``LANES`` may be 16 or 8, because a layer of 16 neurons splits
-evenly only over those. It is set after the first synthesis to come nearest
-22,000 cells a cluster. With 8 lanes each lane holds two neurons of a hidden
-layer, so a pixel takes 2 x 16 + 2 x 16 + 16 = 80 MAC cycles. A count from 9
-to 15 would also need two passes, so it would cost more lanes and still take
-80 cycles.
+evenly only over those. The plan set it after the first synthesis to the
+count that comes nearest 22,000 cells a cluster. With 8 lanes each lane holds
+two neurons of a hidden layer, so a pixel takes 2 x 16 + 2 x 16 + 16 = 80 MAC
+cycles. A count from 9 to 15 would also need two passes, so it would cost
+more lanes and still take 80 cycles.
+
+The first synthesis kept ``LANES = 16`` (run record "First synthesis of the
+cluster and the feed"). The cluster has 24,695 cells, of which each MAC lane
+takes 882. With 8 lanes it would have about 24,695 - 8 x 882 = 17,600 cells,
+which is 4,400 below 22,000, while 16 lanes are 2,695 above it.
 
 Pair interleave
 ~~~~~~~~~~~~~~~
@@ -149,7 +162,9 @@ The interface lets the first load follow the last requantizer step by 8
 cycles. The last MAC step of a tile is in cycle 12,287, its last requantizer
 step in 12,293, the loads run from 12,301 to 12,310, and the next tile's first
 MAC step is in cycle 12,311. The overhead is therefore 23 cycles, and a tile
-takes 12,311 cycles, or 12,311 / 256 = 48.1 cycles a quad.
+takes 12,311 cycles, or 12,311 / 256 = 48.1 cycles a quad. The simulations
+agree with this count. Their figures, and the schedule cycle by cycle, are in
+the Conure-NSU interface, Lockstep schedule.
 
 .. list-table::
    :header-rows: 1
@@ -248,7 +263,7 @@ wrapper ``sram_256x128``.
      - 256 quads, 4 pixels of RGBA8 each
 
 The macro measures 16.72 x 84.0 um, or 1,404.5 um2, so the twelve take
-16,854 um2, 27% of the die. It is single port with a one-cycle read. All 267
+16,854 um2, 22.5% of the die. It is single port with a one-cycle read. All 267
 signal pins are on its left edge on M4, its supply pins are M4 stripes across
 its full width, and it blocks M1 to M4. Its Liberty has only a typical corner,
 with a read access time of 218 ps and 50 ps of setup and hold, so every SRAM
@@ -343,7 +358,8 @@ cycle.
    * - 2
      - SRAM read data
      - Feed output register
-     - From the SRAMs to the feed's west edge, about 60 um
+     - From the read data pins, in the lower 37 um of the SRAMs, to the
+       feed's west pins, 55 to 127 um north and up to 39 um west
      - 909 - 27 - 240 = 642 ps for the set select and the wire, with the
        access time derated
    * - 3
@@ -354,7 +370,7 @@ cycle.
    * - 4
      - Distribution stage
      - Cluster input register
-     - Along the bus channel, up to about 155 um to the far pins of the
+     - Along the bus channel, up to about 160 um to the far pins of the
        eastern clusters, over the feed on M6
      - One cycle
    * - 5
@@ -377,17 +393,17 @@ The other top-level paths also cross the die in one registered cycle each:
      - Longest distance
    * - Stream slice to the feed (st_*)
      - fab_clk
-     - About 105 um along the bus channel
+     - About 111 um along the bus channel
    * - Feed to the distribution stage to the clusters (gf_*)
      - core_clk
-     - As the weight column, up to about 155 um
+     - As the weight column, up to about 160 um
    * - Clusters to the quad collector (px_*)
      - core_clk
-     - About 240 um from the far pins of the western clusters, over the feed
+     - About 260 um from the far pins of the western clusters, over the feed
        on M6
    * - Feed to retirement (td_*), retirement to the feed (tc_release)
      - core_clk
-     - About 105 um from the feed's east edge
+     - About 111 um from the feed's east edge
 
 Clocks, modes and constraints
 -----------------------------
@@ -451,7 +467,7 @@ Clocks, modes and constraints
 
 Port delays count from the mean clock arrival at the port registers. The
 stream registers sit in the west strip and the AXI registers in the east
-region, about 280 um apart, so the fab_clk tree must give both ends the same
+region, about 300 um apart, so the fab_clk tree must give both ends the same
 latency to keep every port register close to that mean.
 
 The two clocks are asynchronous. Every crossing is an asynchronous FIFO with
@@ -474,7 +490,7 @@ Both clocks enter on the south edge below the feed. The core_clk tree of the
 top reaches the clock pins of the four clusters, the feed and the top's own
 registers. The cluster clock pins sit on the clusters' outer edges, which
 face the south and north strips, and the copies are mirror images about
-x = 140 um and y = 105 um, so a symmetric trunk through the two vertical
+x = 151.6 um and y = 115.56 um, so a symmetric trunk through the two vertical
 channels and the strips reaches all four with equal length. The top's tree is
 balanced against the insertion delay that each partition's Liberty view gives
 for its own tree.
@@ -561,109 +577,221 @@ needs more fails there.
 Sizes
 -----
 
+The plan sized every level from an estimated cell count at 0.12 um2 a cell.
+The first synthesis replaced the counts, and the floorplan script
+``flow/floorplan.py`` now derives every outline from the synthesized area.
+The tables below give the plan's figure as the starting point and the derived
+figure that the design uses. The SRAM areas are exact, and nothing in this
+section depends on the SRAMs' timing or power.
+
+Cell counts
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Off the estimate
+     - Run record
+   * - nsu_cluster, 16 lanes
+     - 22,000
+     - 24,695
+     - +12%
+     - First synthesis of the cluster and the feed
+   * - nsu_feed, first RTL
+     - 19,000
+     - 18,223
+     - -4%
+     - First synthesis of the cluster and the feed
+   * - nsu_feed, current RTL
+     - 19,000
+     - 17,267
+     - -9%
+     - Partitions placed at the slow corner
+   * - conure_nsu, own logic
+     - 10,000
+     - 13,264
+     - +33%
+     - Top level placed on the partitions' abstracts
+
+The counts leave out the SRAMs and, at the top, the partitions. The
+cluster's 16 MAC lanes take 16 x 882 = 14,112 cells, and the rest of the
+cluster 10,583. It has 3,070 flops where the plan assumed 2,256, which
+accounts for 814 of its 2,695 extra cells. The records do not break down the
+rest. The feed lost 956 cells with two RTL changes after its first
+synthesis: the ingress FIFO now opens each half one cycle after its reset,
+and the view unit registers A and B so that the pixel term is a sum of two
+operands. The top's own logic is 33% over its estimate, and the records do
+not explain that yet.
+
 Area per cell
 ~~~~~~~~~~~~~
 
-We size the outlines at 0.12 um2 a placed cell, which includes scan, repair
-and hold buffers. For scale, the kit's scan flop SDFHx1 takes
-1.35 x 0.27 = 0.36 um2, and the estimated 2,256 scan flops of a cluster take
-822 um2. Multiplier cells take 0.17 to 0.20 um2.
+The plan took 0.12 um2 for each placed cell, with scan, repair and hold
+buffers included. The kit's scan flop SDFHx1 takes 1.35 x 0.27 = 0.36 um2,
+and multiplier cells take 0.17 to 0.20 um2. The synthesized cells are larger
+than that before any scan or repair cell is added: 3,083.6 / 24,695 =
+0.125 um2 in the cluster, 2,279.3 / 17,267 = 0.132 um2 in the feed and
+1,635.4 / 13,264 = 0.123 um2 in the top.
+
+The floorplan script therefore starts from the synthesized cell area. To
+every flop it adds the difference between SDFHx1 and the plain flop
+DFFHQNx1, (1.35 - 1.08) x 0.27 = 0.0729 um2, because the synthesized netlist
+has plain flops and every one of them becomes a scan flop. On top of that it adds 10% for the clock tree, repair and
+hold buffers and 2% for the spares:
+
+- Cluster: (3,083.6 + 3,070 x 0.0729) x 1.12 = 3,704.3 um2
+- Feed: (2,279.3 + 3,338 x 0.0729) x 1.12 = 2,825.4 um2, with the 3,338 flops
+  of its second synthesis
+- Top: (1,635.4 + 2,195 x 0.0729) x 1.12 = 2,010.9 um2
 
 Partition outlines
 ~~~~~~~~~~~~~~~~~~
 
 Utilization is standard-cell area (every placed cell except fill and decap)
-over core area less macro area, measured on the routed database. The
-derivation takes the core as the whole outline.
+over core area less macro area, measured on the routed database. The core is
+the outline less an inset of 1.08 um on every side.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - nsu_cluster
-     - nsu_feed
-   * - Cells (estimate)
-     - 22,000
-     - 19,000
-   * - Cell area at 0.12 um2
-     - 2,640 um2
-     - 2,280 um2
+     - nsu_cluster, plan
+     - nsu_cluster, derived
+     - nsu_feed, plan
+     - nsu_feed, derived
+   * - Cells
+     - 22,000 (estimate)
+     - 24,695
+     - 19,000 (estimate)
+     - 17,267
+   * - Placed cell area
+     - 22,000 x 0.12 = 2,640 um2
+     - 3,704.3 um2
+     - 19,000 x 0.12 = 2,280 um2
+     - 2,825.4 um2
    * - Target utilization
      - 52%
+     - 52%
+     - 50%
      - 50%
    * - Free area needed
      - 2,640 / 0.52 = 5,077 um2
+     - 3,704.3 / 0.52 = 7,123.7 um2
      - 2,280 / 0.50 = 4,560 um2
+     - 2,825.4 / 0.50 = 5,650.8 um2
    * - SRAM area
      - 2 x 1,404.5 = 2,809 um2
      - 2,809 um2
-   * - Smallest outline area
+     - 2,809 um2
+     - 2,809 um2
+   * - Core area needed
      - 7,886 um2
+     - 9,932.7 um2
      - 7,369 um2
-   * - Chosen outline
-     - 90 x 94 = 8,460 um2
-     - 52 x 145 = 7,540 um2
-   * - Free area of the chosen outline
-     - 5,651 um2
-     - 4,731 um2
-   * - Utilization at the estimate
-     - 2,640 / 5,651 = 46.7%
-     - 2,280 / 4,731 = 48.2%
-   * - Cells at the target utilization
-     - 5,651 x 0.52 / 0.12 = 24,500
-     - 4,731 x 0.50 / 0.12 = 19,700
-   * - Utilization with a core inset of 1.08 um
-     - 2,640 / (87.84 x 91.84 - 2,809) = 50.2%
-     - 2,280 / (49.84 x 142.84 - 2,809) = 52.9%
+     - 8,459.8 um2
+   * - Outline
+     - 90 x 94 um
+     - 99.36 x 104.76 um
+     - 52 x 145 um
+     - 57.02 x 156.60 um
+   * - Core
+     - 87.84 x 91.84 = 8,067 um2
+     - 97.20 x 102.60 = 9,972.7 um2
+     - 49.84 x 142.84 = 7,119 um2
+     - 54.86 x 154.44 = 8,473.2 um2
+   * - Utilization at the placed cell area
+     - 2,640 / 5,258 = 50.2%
+     - 3,704.3 / 7,163.8 = 51.7%
+     - 2,280 / 4,310 = 52.9%
+     - 2,825.4 / 5,664.2 = 49.9%
 
-The cluster's height is the SRAM's 84 um plus 10 um of rows along its pin
-edge, and its width leaves 90 - 2 x 16.72 = 56.56 um for the lanes between
-the SRAMs. Taking the core as the whole outline, the cluster has room for 11% more
-cells than estimated and the feed for 4%. The flow keeps a core inset of
-1.08 um inside each partition outline, and with it the cluster stays below
-52% while the feed comes out at 52.9%. The feed therefore needs about 2 um
-more width, or about 54 x 145 um. Both the count and the area per cell are
-estimates, so the floorplan script derives the outlines again from the
-synthesized area, with the inset and the growth for repair and spares, and
-aims at 52% and 50% on the routed databases. Every outline is rounded to
-whole rows (270 nm) and to whole M5 tracks (48 nm).
+Widths are rounded up to 0.432 um (9 tracks of M4 and M5) and heights to
+0.54 um (two rows). The cluster's height is not fixed by its area. The script
+tries every height from 84 + 2 x 1.08 + 4 = 90.16 um upwards in steps of
+0.54 um and keeps the one that brings the die nearest 1.4:1, which is
+104.76 um. The feed's height is what the middle column leaves (see Die), and
+its width follows from its area. The feed's first synthesis gave
+57.89 x 157.14 um, and the current RTL gives 57.02 x 156.60 um.
+
+Placement comes out below the targets, at 43.4% in the cluster
+(3,108.5 um2) and 40.7% in the feed (2,306.4 um2), because the placed
+databases do not yet have the scan flops, the clock tree or hold repair that
+the outlines leave room for (run record "Partitions placed at the slow
+corner"). The targets are judged on the routed databases.
 
 Die
 ~~~
 
 The columns from west to east are the west strip, the western clusters, a
 channel, the middle column, a channel, the eastern clusters and the east
-region, so the width is 12 + 90 + 12 + 52 + 12 + 90 + 32 = 300 um. The height
-is a 5 um strip at the south edge, two clusters with the bus channel between
-them and a 5 um strip at the north edge, 5 + 94 + 12 + 94 + 5 = 210 um. The
-die is therefore 300 x 210 um = 63,000 um2, with an aspect ratio of 1.43.
+region. The east region needs an SRAM and a strip of logic of about 15 um,
+16.72 + 15 = 31.72 um, rounded up to 31.97 um. The width is therefore
+12 + 99.36 + 12 + 57.02 + 12 + 99.36 + 31.97 = 323.71 um, rounded up to
+324.0 um. The script then rounds the positions of the feed and the eastern
+clusters down to the 0.432 um grid, so that no channel is wider than 12 um.
+The two channels come out at 11.76 and 11.69 um as placed, and the east
+region at 324.0 - 291.19 = 32.81 um.
 
-The middle column holds, from south to north, the south strip, the feed
-(145 um), a 7 um channel, the keep-out (48 um) and the north strip, which
-adds up to 5 + 145 + 7 + 48 + 5 = 210 um.
+The height is a strip at the south edge, two clusters with the bus channel
+between them and a strip at the north edge. The strips and the channel are
+rounded down to whole rows (0.27 um), so the height is
+4.86 + 104.76 + 11.88 + 104.76 + 4.86 = 231.12 um. The die is
+324.0 x 231.12 um = 74,883 um2, with an aspect ratio of 324.0 / 231.12 = 1.40
+(run record "Top level placed on the partitions' abstracts"). The plan had
+300 x 210 um = 63,000 um2 at 1.43.
+
+The middle column holds, from south to north, the south strip, the feed, a
+gap, the keep-out and the north strip. The keep-out spans the feed's width, so
+its height is 0.04 x 324.0 x 231.12 / 57.02 = 52.53 um for 4% of the die. The
+script gives the feed 231.12 - 2 x 4.86 - 12 - 52.53 - 0.54 = 156.33 um,
+which rounds up to 156.60 um, and the column adds up to
+4.86 + 156.60 + 12.27 + 52.53 + 4.86 = 231.12 um. The gap between the feed
+and the keep-out is thus 12.27 um, or 12.24 um as placed. It holds rows of
+the top, and the first placement put 8 of the top's cells there. If it is
+counted as a plain channel, it is 0.24 um over the 12 um limit. The floorplan
+check does not measure this gap yet.
 
 .. list-table::
    :header-rows: 1
 
    * - Area
-     - um2
-     - Share of the die
+     - Plan (um2)
+     - Share
+     - Derived (um2)
+     - Share
    * - Four clusters
      - 4 x 8,460 = 33,840
      - 53.7%
+     - 4 x 10,409 = 41,636
+     - 55.6%
    * - Feed
      - 7,540
      - 12.0%
+     - 8,930
+     - 11.9%
    * - Keep-out
      - 52 x 48 = 2,496
      - 4.0%
-   * - Top (strips, channels, east region)
+     - 57.02 x 52.53 = 2,995
+     - 4.0%
+   * - Top (strips, channels, gap, east region)
      - 19,124
      - 30.4%
+     - 21,322
+     - 28.5%
+   * - Die
+     - 63,000
+     -
+     - 74,883
+     -
 
-The top's own 10,000 cells take about 1,200 um2. Most of them sit in the east
-region, which has 32 x 210 - 2 x 1,404.5 = 3,911 um2 beside its two SRAMs, or
-31% if all of them were placed there. The top has no utilization target.
+The top's own logic takes about 2,011 um2 by the script's estimate, where the
+plan had 1,200 um2 for 10,000 cells. Most of it belongs in the east region,
+which has 32.81 x 231.12 - 2 x 1,404.5 = 4,774 um2 beside its two SRAMs, or
+42% if all of it were placed there. The top has no utilization target.
 
 Floorplan
 ---------
@@ -679,22 +807,25 @@ the east edge.
 
 ::
 
-      y=210 +----+-------------+----+-----------+----+-------------+-------+
-      y=205 |    +-------------+    +-----------+    +-------------+       |
+   y=231.12 +----+-------------+----+-----------+----+-------------+-------+
+   y=226.26 |    +-------------+    +-----------+    +-------------+-------+
             |    |  cluster NW |    |  keep-out |    |  cluster NE | color |
-            |    |     (MX)    |    |  52 x 48  |    |    (R180)   |  SRAM |
-      y=157 |    |             |    +-----------+    |             |       |
-      y=150 |    |             |    +-----------+    |             |       |
-      y=124 |    |  pins below |    |           |    |  pins below +-------+
-      y=111 |    +-------------+    |           |    +-------------+  AXI  |
+            |    |     (MX)    |    | 57.0x52.5 |    |    (R180)   |  SRAM |
+   y=173.73 |    |             |    +-----------+    |             |       |
+   y=161.50 |    |             |    +-----------+    |             |       |
+   y=142.27 |    |  pins below |    |           |    |  pins below +-------+
+   y=121.50 |    +-------------+    |           |    +-------------+  AXI  |
    st =>      W    bus channel      |    feed   |      bus channel   master => L2
-      y=99  |    +-------------+    |           |    +-------------+       |
-      y=86  |    |  pins above |    |           |    |  pins above +-------+
+   y=109.62 |    +-------------+    |           |    +-------------+       |
+    y=88.90 |    |  pins above |    |           |    |  pins above +-------+
             |    |  cluster SW |    |           |    |  cluster SE | color |
             |    |     (R0)    |    |           |    |     (MY)    |  SRAM |
-      y=5   |    +-------------+    +-----------+    +-------------+       |
-      y=0   +----+-------------+----+    pins   +----+-------------+-------+
-            0   12            102  114         166  178           268     300  (x in um)
+     y=4.86 |    +-------------+    +-----------+    +-------------+-------+
+        y=0 +----+-------------+----+    pins   +----+-------------+-------+
+            0    12       111.36    123.12 180.14    191.83   291.19     324  (x in um)
+
+The coordinates below are those of the placed top (run record "Top level
+placed on the partitions' abstracts").
 
 .. list-table::
    :header-rows: 1
@@ -705,60 +836,68 @@ the east edge.
      - Orientation
    * - West strip (stream slice)
      - 0 to 12
-     - 0 to 210
+     - 0 to 231.12
      -
    * - Cluster SW
-     - 12 to 102
-     - 5 to 99
+     - 12 to 111.36
+     - 4.86 to 109.62
      - R0
    * - Cluster NW
-     - 12 to 102
-     - 111 to 205
+     - 12 to 111.36
+     - 121.50 to 226.26
      - MX
    * - West channel
-     - 102 to 114
-     - 0 to 210
+     - 111.36 to 123.12
+     - 0 to 231.12
      -
    * - Feed
-     - 114 to 166
-     - 5 to 150
+     - 123.12 to 180.14
+     - 4.90 to 161.50
      - R0
+   * - Gap
+     - 123.12 to 180.14
+     - 161.50 to 173.73
+     -
    * - Keep-out
-     - 114 to 166
-     - 157 to 205
+     - 123.12 to 180.14
+     - 173.73 to 226.26
      -
    * - East channel
-     - 166 to 178
-     - 0 to 210
+     - 180.14 to 191.83
+     - 0 to 231.12
      -
    * - Cluster SE
-     - 178 to 268
-     - 5 to 99
+     - 191.83 to 291.19
+     - 4.86 to 109.62
      - MY
    * - Cluster NE
-     - 178 to 268
-     - 111 to 205
+     - 191.83 to 291.19
+     - 121.50 to 226.26
      - R180
    * - Bus channel
-     - 12 to 114 and 166 to 268
-     - 99 to 111
+     - 12 to 123.12 and 180.14 to 291.19
+     - 109.62 to 121.50
      -
    * - South and north strips
-     - 12 to 268
-     - 0 to 5 and 205 to 210
+     - 12 to 291.19
+     - 0 to 4.86 and 226.26 to 231.12
      -
    * - East region
-     - 268 to 300
-     - 0 to 210
+     - 291.19 to 324.0
+     - 0 to 231.12
      -
    * - Color buffer SRAMs
-     - 281.12 to 297.84
-     - 2.16 to 86.16 and 123.84 to 207.84
+     - 305.12 to 321.84
+     - 4.90 to 88.90 and 142.27 to 226.27
      - R0, pins facing west
 
-The color buffer SRAMs stand in the corners of the top's core, which is the
-die less 2.16 um on each side. These coordinates are the first placement. The floorplan script computes them
-from the outlines and finds the blocks and SRAMs by query.
+The top's core is the die less 2.16 um on the west and east and 4.86 um on
+the south and north, so the top has no rows in the strips. The color buffer
+SRAMs stand in the eastern corners of the core. The floorplan script computes
+the coordinates from the outlines, and the flow's scripts find the blocks and
+SRAMs by query. The placed top has the eastern clusters 0.024 um east and the
+feed 0.036 um north of the script's origins, and every pin of the
+partitions sits on the top's M4 and M5 tracks.
 
 Channels
 ~~~~~~~~
@@ -773,48 +912,55 @@ Channels
      - 12 um
      - Stream slice and the stream pins
    * - West and east channels
-     - 12 um each
+     - 11.76 and 11.69 um
      - Wires and repeaters only (plain)
    * - Bus channel
-     - 12 um
+     - 11.88 um
      - Distribution stage, stream, weight and fill buses, pixel results
-   * - Channel between the feed and the keep-out
-     - 7 um
-     - Wires only (plain)
+   * - Gap between the feed and the keep-out
+     - 12.24 um
+     - Rows of the top
    * - South and north strips
-     - 5 um each
-     - Top's core inset, south pins, wires to the clusters' outer edges
+     - 4.86 um each
+     - South pins, wires to the clusters' outer edges
    * - East region
-     - 32 um
+     - 32.81 um
      - Quad collector to AXI master, and the two color buffer SRAMs
 
-Every top channel is at most 12 um wide. The bus channel also holds the
-top's distribution registers. A cut through its western half, just west of
-the feed, crosses the stream (131 wires), the weight column and control word
-(163), the fill bus on its way from the feed's east side to the western
-clusters (128 data, 1 bank, 8 address and 2 valids) and the results of the
-western clusters (2 x 33), about 500 wires in all. The channel offers
-12 / 0.048 = 250 tracks on M4 and 12 / 0.064 = 187 on M6, or 437, which is
-less than the cut. The top therefore also routes these buses on M6 over the
-clusters' pin edges, where each 10 um adds 156 tracks. With 10 um over each of
-the two clusters beside the cut, the cut uses 499 / (437 + 2 x 156) = 67% of
-the tracks. The eastern half carries about 530 wires, including the buses
-that cross over the feed on M6.
+On the placed top, the floorplan check measures the six channels beside the
+clusters, the feed and the keep-out at 11.69 to 11.88 um (run record "Top
+level placed on the partitions' abstracts"). The gap is covered under Die.
 
-The east region is what remains of the width, 300 - 268 = 32 um. It takes an
-SRAM (16.72 um) with a strip of logic about 15 um wide beside it in its
-northern and southern parts, and its full width for the AXI master in the
-37.7 um between the SRAMs.
+The bus channel also holds the top's distribution registers. A cut through
+its western half, just west of the feed, crosses the stream (131 wires), the
+weight column and control word (163), the fill bus on its way from the feed's
+east side to the western clusters (128 data, 1 bank, 8 address and 2 valids)
+and the results of the western clusters (2 x 33), about 500 wires in all. The
+channel offers 11.88 / 0.048 = 247 tracks on M4 and 11.88 / 0.064 = 185 on
+M6, or 432, which is less than the cut. The top therefore also routes these
+buses on M6 over the clusters' pin edges, where each 10 um adds 156 tracks.
+With 10 um over each of the two clusters beside the cut, the cut uses
+499 / (432 + 2 x 156) = 67% of the tracks. The eastern half carries about
+530 wires, including the buses that cross over the feed on M6. Nothing has
+been routed yet, so these figures are not yet checked.
+
+The east region is what remains of the width, 32.81 um. In its northern and
+southern parts it holds an SRAM (16.72 um) and, between the SRAM and the
+eastern clusters, a strip of logic 305.12 - 291.19 = 13.93 um wide. The AXI
+master has the region's full width in the 142.27 - 88.90 = 53.37 um between
+the SRAMs.
 
 Keep-out
 ~~~~~~~~
 
 The keep-out for the GPU's thermal sensor and process monitor, which DVFS
-reads, is 52 x 48 um = 2,496 um2, or 4.0% of the die. It spans the full width
-of the middle column, between the northern clusters and north of the die
-center, which puts its center at (140, 181) against the die center at
-(150, 105). It is a hard placement blockage and a routing blockage on M1 to
-M7.
+reads, is 57.02 x 52.53 um = 2,995 um2, or 4.0% of the die. The plan had
+52 x 48 um. It spans the full width of the middle column, between the
+northern clusters and north of the die center, which puts its center at
+(151.6, 200.0) against the die center at (162.0, 115.6). It is a hard
+placement blockage and a routing blockage on M1 to M7. On the placed top the
+floorplan check finds the blockage on every one of those layers, its size and
+position as planned and no cell inside it.
 
 Cluster arrangement
 ~~~~~~~~~~~~~~~~~~~
@@ -822,29 +968,30 @@ Cluster arrangement
 In the cluster's own frame (R0), the two SRAMs stand at its west and east edges
 against its south edge, with their pins facing inward. The kit's pins are on
 the macro's left edge, so the east SRAM is placed R0 and the west SRAM is
-mirrored (MY). The 16 lanes and the requantizer sit between the SRAMs, and the
-10 um of rows along the north edge hold the port registers. The bus ports
-(wb_*, gf_* and px_*) are on M5 on the north edge, between x = 16.72 and
-73.28 um. The clock, reset, scan and eco ports are on M5 on the south edge.
+mirrored (MY). The logic has the 81.56 - 17.80 = 63.76 um between the SRAMs
+and the 103.68 - 85.10 = 18.58 um of rows above them along the north edge.
+The bus ports (wb_*, gf_* and px_*) are on M5 on the north edge, between
+x = 19.80 and 79.56 um, 2 um clear of the SRAMs. The clock, reset, scan and
+eco ports are on M5 on the south edge.
 
 The four copies are placed R0 (SW), MY (SE), MX (NW) and R180 (NE), so that
 every copy's bus pins face the bus channel. SRAMs are mirrored and never rotated,
 because their M4 pins must stay horizontal, and inside a partition nothing
-crosses an SRAM horizontally. The width of 90 um is exactly 1,875 M5 tracks,
-and the origins of the copies are chosen so that the M5 pins of every copy,
-mirrored or not, land on the top's M5 tracks.
+crosses an SRAM horizontally. The width of 99.36 um is exactly 2,070 M5
+tracks, and in the placed top the M5 pins of every copy, mirrored or not, land
+on the top's M5 tracks.
 
 Feed arrangement
 ~~~~~~~~~~~~~~~~
 
 The feed uses the same arrangement. Its two SRAMs stand at its west and east
 edges against its south edge (MY in the west, R0 in the east), with their pins
-facing the 52 - 2 x 16.72 = 18.56 um between them. The logic fills that gap
-and the 61 um above the SRAMs. Its west and east sides above the SRAMs face
-the two halves of the bus channel. The weight column leaves on the west side
-and the fill bus on the east side, which balances the wires that cross over
-the feed. Placing the SRAMs in the north
-would put them where the bus channel meets the feed.
+facing the 57.02 - 2 x 1.08 - 2 x 16.72 = 21.42 um between them. The logic
+fills that gap and the 155.52 - 85.10 = 70.42 um of core above the SRAMs. Its
+west and east sides above the SRAMs face the two halves of the bus channel.
+The weight column leaves on the west side and the fill bus on the east side,
+which balances the wires that cross over the feed. Placing the SRAMs in the
+north would put them where the bus channel meets the feed.
 
 Pins
 ~~~~
@@ -852,7 +999,9 @@ Pins
 Pin counts come from the port lists of the RTL. On an edge that runs north to
 south the pins are on M4, and on an edge that runs east to west on M5. Both
 layers have a pitch of 48 nm in the kit's technology LEF (M6 and M7 have
-64 nm).
+64 nm). The flow gives each group of side pins 0.12 um a pin, and at least
+20 um, centred on the bus channel for the feed and on the middle of the die
+for the top. The spans below are those of the placed databases.
 
 .. list-table::
    :header-rows: 1
@@ -861,69 +1010,70 @@ layers have a pitch of 48 nm in the kit's technology LEF (M6 and M7 have
      - Edge
      - Pins
      - Count
-     - Edge length
+     - Span
      - Tracks
      - Use
    * - nsu_cluster
      - North (R0), M5
      - wb_* (163), gf_* (138), px_* (33)
      - 334
-     - 56.56 um between the SRAMs
-     - 1,178
-     - 28%
+     - 59.76 um between the SRAMs
+     - 1,245
+     - 27%
    * - nsu_cluster
      - South (R0), M5
      - Clock, reset and scan (7), eco (4)
      - 11
-     - 90 um
-     - 1,875
-     - 1%
+     - 99.36 um
+     - 2,070
+     - 0.5%
    * - nsu_feed
      - West, M4
      - st_* (131), wb_* (163)
      - 294
-     - 61 um above the SRAMs
-     - 1,270
-     - 23%
+     - 35.28 um, y = 93.1 to 128.3 um
+     - 735
+     - 40%
    * - nsu_feed
      - East, M4
      - gf_* (140), td_* (96), tc_release
      - 237
-     - 61 um above the SRAMs
-     - 1,270
-     - 19%
+     - 28.44 um, y = 96.5 to 124.9 um
+     - 592
+     - 40%
    * - nsu_feed
      - South, M5
      - Clocks (2), resets (3), scan (7), eco (4)
      - 16
-     - 18.56 um between the SRAMs
-     - 386
-     - 4%
+     - 57.02 um
+     - 1,188
+     - 1.3%
    * - conure_nsu
      - West, M4
-     - s_axis_*, centred at y = 105 um
+     - s_axis_*, centred at y = 115.56 um
      - 131
-     - 210 um
-     - 4,375
-     - 3%
+     - 20 um
+     - 416
+     - 31%
    * - conure_nsu
      - East, M4
-     - m_axi_*, centred at y = 105 um
+     - m_axi_*, centred at y = 115.56 um
      - 201
-     - 37.7 um between the color SRAMs
-     - 785
-     - 26%
+     - 24.12 um
+     - 502
+     - 40%
    * - conure_nsu
      - South, M5
      - Clocks (2), resets (2), test_mode, scan_en, scan_in (13), scan_out
        (13)
      - 32
-     - 52 um below the feed
-     - 1,083
+     - 57.02 um below the feed
+     - 1,188
      - 3%
 
 The totals are 345 for the cluster, 547 for the feed and 364 for the top,
-which match the port lists.
+which match the port lists. The floorplan check finds every pin of the three
+placed levels placed and on its side.
 
 Layers
 ~~~~~~
@@ -992,12 +1142,37 @@ Spare groups hold NAND2, NOR2, AOI22, OAI21, OA21, INV, BUF and scan flops.
 They are placed after global placement in every level, on a grid of at most
 35 um pitch. The farthest point from a group on such a grid is half the
 diagonal of a grid cell, 35 x 0.707 = 24.7 um, so every instance is within
-25 um of a group. The cluster needs 3 x 3 groups for 90 x 94 um, and one more
-beside the requantizer's rounding logic, 10 in all. The feed needs 2 x 5 for
-52 x 145 um. The top places its groups on the same pitch in its own regions.
-Spares take about 2% of cell area, which is about 53 um2 in a cluster, or about
-5 um2 a group. Spare flops are clocked by the tree and stitched into the scan
-chains, with their D inputs tied off.
+25 um of a group. The cluster's 99.36 x 104.76 um takes 3 x 3 groups on the
+grid and one more beside the requantizer's rounding logic. The feed's
+57.02 x 156.60 um takes 2 x 5. A corner beside an SRAM can still lie farther
+than 25 um from the grid's groups, so the spare script adds a group at the
+nearest free point to the farthest cell until every cell is in reach. Cells
+are not legal after global placement, so the reach is judged again after
+detailed placement, from every cell to the nearest spare cell. The top places
+its groups on the same pitch in its own regions. Spare flops are clocked by
+the tree and stitched into the scan chains, with their D inputs tied off.
+
+The placed partitions have these groups (run record "Partitions placed at the
+slow corner"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Share of cell area
+     - Farthest cell from a spare cell
+   * - nsu_cluster
+     - 14: 9 on the grid, 1 at the requantizer, 4 added near the SRAMs
+     - 448
+     - 1.93%
+     - 21.5 um
+   * - nsu_feed
+     - 10 to 12: 10 on the grid, up to 2 added beside the SRAMs
+     - 320 to 384
+     - 1.85 to 2.16%
+     - 22.1 um
 
 The next stepping changes only M1 and above, with their vias. Placement, the
 clock tree and the layers below M1 stay as they are. Each change may use at
@@ -1050,10 +1225,12 @@ Scan
      - Top, fab_clk
 
 Chains are stitched by location after synthesis, and the RTL ties
-``scan_out`` low. With the estimated 2,256 scan flops, a cluster chain holds
-about 1,128 flops, which take about 11.3 us to load at 100 MHz. No chain ends
-on the first stage of a synchronizer, because that stage must drive nothing
-but the second stage.
+``scan_out`` low. The first synthesis gives the cluster 3,070 flops (run
+record "First synthesis of the cluster and the feed"), where the plan
+assumed 2,256. Each of its two chains then holds about 1,535 flops before the
+spare flops are added, and takes about 15.4 us to load at 100 MHz. No chain
+ends on the first stage of a synchronizer, because that stage must drive
+nothing but the second stage.
 
 Sign-off
 --------
@@ -1085,7 +1262,7 @@ same limits, a frozen table against the base database and its own targets.
      - 20,000
 
 The project's own scripts cover what the sign-off command does not measure.
-None of them exists yet.
+Only the floorplan check and the spare reach in the flow exist so far.
 
 .. list-table::
    :header-rows: 1
@@ -1100,7 +1277,8 @@ None of them exists yet.
    * - Floorplan check
      - Utilization, keep-out, pin sides, macro orientation, scan chains and
        routing layers on the placed design and the flow's settings
-     - Planned
+     - In CI on the cluster. Passes on the three placed levels, with the
+       scan chains not yet checked because they are not stitched
    * - Utilization check
      - 52% and 50% on the routed partitions
      - Planned
@@ -1109,7 +1287,7 @@ None of them exists yet.
      - Planned
    * - Spare coverage check
      - Every instance within 25 um of a spare group, about 2% of cell area
-     - Planned
+     - Reach judged in the flow after detailed placement of each partition
    * - Requantizer reserve timing
      - Arrival of ``rq_guard``, ``rq_lsb`` and ``rq_sticky`` against 90 ps at SS
      - Planned
@@ -1131,7 +1309,9 @@ Verification
 ------------
 
 The testbench is self-checking and compares the unit with the reference model.
-Its runs are planned as follows. None of them exists yet.
+It has the runs below, and each of them passes on the current RTL
+(``make bench``). The workload run gives ``quad_cycles`` 48.09 with
+``lanes`` 16.
 
 .. list-table::
    :header-rows: 1
@@ -1160,6 +1340,9 @@ Its runs are planned as follows. None of them exists yet.
      - The same for a fab reset
    * - +test=both_resets
      - Both resets, together and overlapping, from a random start state
+   * - +test=model
+     - The reference model's generated cases (workload, rounding, errors),
+       compared write by write at the AXI port
    * - +test=random
      - Random traffic, networks, errors and resets, checked against the
        reference model
