@@ -20,9 +20,9 @@ name = "fakeram_256x128"
 [[macro]]
 name = "nsu_cluster"
 lef = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster.lef"
-lib = { slow = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster_typ.lib" }
+lib = { slow = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster_SS.lib", typical = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster_TT.lib", fast = "build/flow/nsu_cluster/results/asap7/nsu_cluster/base/nsu_cluster_FF.lib" }
 
 [[macro]]
 name = "nsu_feed"
 lef = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed.lef"
-lib = { slow = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed_typ.lib" }
+lib = { slow = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed_SS.lib", typical = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed_TT.lib", fast = "build/flow/nsu_feed/results/asap7/nsu_feed/base/nsu_feed_FF.lib" }
