@@ -43,8 +43,11 @@ $(1)-place: $(1)-floorplan
 $(1)-check:
 	python3 scripts/check_floorplan.py --level $(2) --build $$(FLOW_BUILD) --stage 3_place
 
+# the tree's timing in func mode, with the SDC read again on propagated clocks
 $(1)-cts: $(1)-place
 	$$(call orfs,$(2)) cts
+	NSU_REPORT_MODE=func NSU_METRICS=$$(FLOW_BUILD)/$(2)/cts_metrics.json \
+	  $$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_cts.tcl RUN_LOG_NAME_STEM=report_cts
 
 $(1)-clean:
 	$$(call orfs,$(2)) clean_all
@@ -54,12 +57,18 @@ $(eval $(call level_targets,cluster,nsu_cluster))
 $(eval $(call level_targets,feed,nsu_feed))
 $(eval $(call level_targets,top,conure_nsu))
 
-# the top's view of a partition: LEF of the placed block, Liberty at the slow corner alone
+# the top's view of a partition: LEF and Liberty at the slow corner alone, from the
+# database after the clock tree (4_cts) or, for a first look, after placement (3_place)
+ABSTRACT_SOURCE ?= 4_cts
+abstract_stage = $(if $(filter 3_place,$(ABSTRACT_SOURCE)),place,cts)
+
 .PHONY: cluster-abstract feed-abstract
-cluster-abstract: cluster-place
-	$(call orfs,nsu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views
-feed-abstract: feed-place
-	$(call orfs,nsu_feed) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views
+cluster-abstract: cluster-$(abstract_stage)
+	$(call orfs,nsu_cluster) NSU_ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views
+feed-abstract: feed-$(abstract_stage)
+	$(call orfs,nsu_feed) NSU_ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=write_views
 
 top-synth: cluster-abstract feed-abstract
 
@@ -68,6 +77,8 @@ top-synth: cluster-abstract feed-abstract
 top-synth-early:
 	$(call orfs,conure_nsu) NSU_TOP_EARLY=1 WORK_HOME=$(FLOW_BUILD)/conure_nsu_early \
 	  $(FLOW_BUILD)/conure_nsu_early/results/asap7/conure_nsu/base/1_2_yosys.v
+	python3 flow/scripts/strip_block_parameters.py \
+	  $(FLOW_BUILD)/conure_nsu_early/results/asap7/conure_nsu/base/1_2_yosys.v nsu_cluster nsu_feed
 
 # CI: the cluster through global placement, with the flow's checks as errors
 .PHONY: ci-flow

@@ -10,5 +10,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-22-top-synth,conure_nsu,synth,,,,,,1635.4,13264,own cells; 2195 flops; SLVT 39.6%; partitions and SRAMs not counted
 2026-12-22-top-place-1,conure_nsu,place,-331.6,-56284.4,15.9,,,1651.7,12953,test_mode and reset bypass timed at the functional period
 2026-12-22-top-place-2,conure_nsu,place,-394.3,-16060.8,-727.4,,,1742.8,13404,failures only at partition pins: views from pre-CTS partitions (680 ps model clock delay); own paths pass; SLVT 29.2%
-2026-12-22-cluster-cts,nsu_cluster,cts,-212.1,-6714.6,,,,,,first tree; ORFS report not analyzed (may predate the POST_CTS SDC re-read)
-2026-12-22-feed-cts,nsu_feed,cts,-322.8,-60969.1,,,,,,first tree; worst is scan_en hold against a 330 ps tree with 0 input delay; not analyzed
+2026-12-22-cluster-cts,nsu_cluster,cts,-212.1,-6714.6,,,,,,first tree; ORFS report before the POST_CTS SDC re-read; read again: -29.1 / -298.1 / hold +1.2 (rst_core_n to clock gate enables)
+2026-12-22-feed-cts,nsu_feed,cts,-322.8,-60969.1,,,,,,first tree; ORFS report before the POST_CTS SDC re-read; read again: -50.4 / -367.5 / hold -4.2 (rst_core_n to clock gate enables)
+2026-12-22-cluster-cts-2,nsu_cluster,cts,21.2,0,6.4,,,,,LVT clock gates; own buffer for their reset legs; hold margin 15 ps; propagated clocks; mean flop latency 288 ps
+2026-12-22-feed-cts-2,nsu_feed,cts,-33.7,-527.1,10.8,,,,,as cluster-cts-2; all failures from rst_core_n (u_col_gate enable; sequencer and parser resets); core latency 300 ps; fab 218 ps
+2026-12-22-top-place-3,conure_nsu,place,93.6,0,40.3,,,1750.1,13818,views from the partitions after CTS; wirelength-only global placement (GPL-0305 with timing and routability modes); worst own sigmoid path; SLVT 35.9%

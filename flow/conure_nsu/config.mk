@@ -29,3 +29,10 @@ export PLACE_DENSITY = 0.55
 # timing-driven placement buffers the buses to the four clusters where their wires
 # cross the feed; legalizing those buffers takes more than the default 27 um
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
+# Global placement diverged here twice (GPL-0305 with timing-driven mode, a rising
+# overflow without it) in the routability phase, which never reached its target
+# congestion. The top's cells cover about 10% of the die and its own paths had over
+# 200 ps of slack, so it is placed by wirelength alone.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
