@@ -248,7 +248,7 @@ def check_layers(report, block, plan, level):
 
 def check_chains(report, block, chains):
     if not chains:
-        report.item(True, "scan chains", "not checked: the netlist is not stitched yet (give --chains once it is)")
+        print("NOT RUN scan chains: the netlist is not stitched yet, so no chain was traced (give --chains once it is)")
         return
     scan_ins = sorted(b for b in block.getBTerms() if b.getName().startswith("scan_in"))
     on_chain = set()

@@ -58,13 +58,15 @@ Closed:
   levels placed within 45 ps of the period at SS.
 - `signoff run --only lock,design,bench` passes on every level, and
   `signoff run --early` gives SIGNOFF PARTIAL (its best verdict) on every level.
-- CI (`.ci/run`, which runs `make ci`).
+- CI (`.ci/run`, which runs `make ci`): passed in a clean clone with an empty
+  HOME in 22 minutes on 8 threads.
 
 Open:
 
 - Nothing is routed; no level has GDS, and `signoff` has not run in full.
 - Scan chains are not stitched (scan_out is tied low in the RTL); the shift
-  mode is constrained but has no scan flops yet.
+  mode is constrained but has no scan flops yet, and the floorplan check
+  reports its chain item as not run.
 - The feed misses by 33.7 ps after its clock tree. Every failing path starts
   at `rst_core_n`, which reaches about 3,000 flops and the clock gates' enables
   straight from the port; a reset register at the partition's port is the
