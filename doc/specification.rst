@@ -590,7 +590,11 @@ Sizes
 
 The plan sized every level from an estimated cell count at 0.12 um2 a cell.
 The first synthesis replaced the counts, and the floorplan script
-``flow/floorplan.py`` now derives every outline from the synthesized area.
+``flow/floorplan.py`` derives every outline from the synthesized area. Since
+the RTL freeze the outlines use the frozen RTL's synthesis figures, which are
+kept in ``flow/floorplan_sizing.json`` (written by ``floorplan.py --freeze``),
+so that a clean build gets the same outlines whichever level it synthesizes
+first.
 The tables below give the plan's figure as the starting point and the derived
 figure that the design uses. The SRAM areas are exact, and nothing in this
 section depends on the SRAMs' timing or power.

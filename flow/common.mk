@@ -76,4 +76,10 @@ export HOLD_SLACK_MARGIN = 15
 # repaired to +0.9 ps after the tree, came out at -1.1 ps once routed and extracted.
 export SETUP_SLACK_MARGIN = 15
 
+# Slew and load repair before routing aims 10% under the limits: the routed and
+# extracted partitions had up to 2.9% more slew at SS than the flow's estimates
+# (18 cluster pins up to 327.9 ps, one feed pin at 329.2 ps, against 320 ps).
+export SLEW_MARGIN ?= 10
+export CAP_MARGIN ?= 10
+
 export SKIP_REPORT_METRICS ?= 0
