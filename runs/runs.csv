@@ -23,3 +23,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-23-feed-route-2,nsu_feed,final,5.3,0,12.4,0,0,2923.8,20490,signoff run in full: electrical (1 slew pin) failed; IR 0.24%; 12.6 mW (SRAMs estimated)
 2026-12-23-top-cts-1,conure_nsu,cts,-151.6,-1383.9,-71.2,,,,,views of the routed partitions; LVT and RVT only; clock-tree clusters within 40 um; mean latency core 552 ps fab 448 ps; worst setup on scan paths into the partitions
 2026-12-23-top-route-1,conure_nsu,final,-158.6,-12040,-1.1,0,0,,,signoff slack/clocks/electrical fail (setup from m_axi_awready and the distribution stage; 163 slew pins; spare-flop clock slew); structure crossings sdc constrained exceptions pass
+2026-12-23-top-signoff-1,conure_nsu,final,-158.6,-12040,-1.1,0,0,2294.7,,signoff run in full on top-route-1: 25 checks pass (drc lvs ir gatesim mutants among them); slack clocks electrical open; levels record fail
+2026-12-23-flat-timing-1,conure_nsu,final,-156.6,-13381.7,-9.4,,,,,make flat-timing on every level's 6_final netlist and SPEF; slow/shift -216.7; weight bus into u_cluster_se -153.6 (its 556 ps slew)
+2026-12-23-top-grt-2,conure_nsu,grt,15.4,0,0,0,,,,scratch build on the same partition views: clock nets on M4-M7; resistance-aware global route; slew and load margins 20%; no slew or cap violation in the flow report

@@ -34,6 +34,16 @@ export IO_PLACER_V = M5
 
 export PLACE_DENSITY = 0.55
 
+# The broadcast buses to the four clusters cross the feed. Routed, their nets came out
+# up to 320 um long against a 190 um estimate, partly on M2 and M3, and the worst
+# driver's slew was 556 ps against 295 ps estimated. Repair before routing therefore
+# aims 20% under the limits, and global routing weighs each net's resistance when it
+# picks layers.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export ENABLE_RESISTANCE_AWARE = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/clock_layers.tcl
+
 # timing-driven placement buffers the buses to the four clusters where their wires
 # cross the feed; legalizing those buffers takes more than the default 27 um
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}

@@ -12,16 +12,20 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
 **Status: not signed off.** Every level has been through the whole flow to
-GDS: the partitions are routed and `signoff run` has run in full on each; the
-top is routed with no DRC error from the router on the partitions' final
-views, and only sign-off's logic and timing checks have run on it. The RTL is frozen
-(see below). Figures name the run in `runs/runs.csv` or the check that gave
-them. They come from the RTL and flow files of the commit that carries this
-README: the RTL is that of `70291f7`, and the flow files changed after
-`70291f7` only in the flow-mode constraints of `scan_en`, the top's tree
-settings and the repair stage on the routed database, which has not been
-applied. The run record "Scan, routing and the first full sign-off of the
-partitions" (`runs/2026-12-23-scan-route-signoff.rst`) has the details.
+GDS and `signoff run` has run in full on each of them, the top on the
+partitions' final views. Flat timing across the hierarchy, the top's scan
+shift simulation and its layout check have run on the routed levels. The RTL
+is frozen (see below). Figures name the run in `runs/runs.csv` or the check
+that gave them. The routed databases behind them were built from the RTL of
+`70291f7`, the partitions with the flow files from before `f4b3ab0` (their
+scan port buffers joined the supplies only at the final report) and the top
+with those of `387c156`; later commits change the outline's
+source (the same outlines), the slew margins, and the top's clock routing
+layers and global routing, whose effect so far is known only at global route.
+The run records "Scan, routing and the first full sign-off of the partitions"
+(`runs/2026-12-23-scan-route-signoff.rst`) and "The routed top: full
+sign-off, flat timing and scan shift" (`runs/2026-12-23-top-signoff-flat-timing.rst`)
+have the details.
 
 ## Targets and measured results
 
@@ -33,7 +37,8 @@ path, and every power and IR figure, is an estimate.
 |---|---|---|---|
 | Core clock, cluster | 909 ps, every mode and corner | +12.7 ps setup, +1.3 ps hold, routed and extracted | `signoff run signoff/nsu_cluster.toml` (2026-12-23-cluster-route-2) |
 | Core and fabric clocks, feed | 909 ps and 1250 ps | +5.3 ps setup, +12.4 ps hold | `signoff run signoff/nsu_feed.toml` (2026-12-23-feed-route-2) |
-| Top | as above | -158.6 ps setup (251 endpoints; worst `m_axi_awready` to `u_axi_master/awaddr[11]`), hold -1.1 ps (one spare scan link), shift mode -216.7 ps setup | `signoff run signoff/conure_nsu.toml --only slack,clocks,sdc,constrained,exceptions,electrical,corners,parasitics,crossings,structure` (2026-12-23-top-route-1) |
+| Top | as above | -158.6 ps setup (251 endpoints; worst `m_axi_awready` to `u_axi_master/awaddr[11]`), hold -1.1 ps (one spare scan link), shift mode -216.7 ps setup | `signoff run signoff/conure_nsu.toml` (2026-12-23-top-signoff-1) |
+| Flat timing, every level in place | as above | setup -156.6 ps (func), -216.7 ps (shift) at slow; hold -9.4 ps at fast | `make flat-timing` (2026-12-23-flat-timing-1) |
 | Throughput | at most 50 cycles a quad at 16 lanes | 48.09 cycles a quad (91.5 Mpixel/s a unit) | `signoff` bench, +test=workload |
 | MAC lanes | 16 planned, 8 accepted | 16 | 2026-12-22-cluster-synth |
 | Cells, cluster / feed / top own | 22,000 / 19,000 / 10,000 (estimates) | 24,586 / 17,265 / about 12,900 at synthesis; 28,034 / 20,490 placed with scan, repair and spares | `signoff` size and placement |
@@ -43,11 +48,11 @@ path, and every power and IR figure, is an estimate.
 | SLVT share | at most 32% of cells | cluster 23.1%, feed 26.3% routed; top built from LVT and RVT alone | `make layout-check-cluster`, `-feed` |
 | Spare cells | about 2% of cell area, every cell within 25 um | cluster 1.81%, 19.9 um; feed 1.80%, 20.9 um | `make layout-check-cluster`, `-feed` |
 | Rounding reserve (respin change a) | 90 ps through the increment at SS | guard 400.0 ps, LSB 419.3 ps, sticky 419.7 ps (routed, extracted) | `make rq-reserve` |
-| Static IR drop | 0.6% a partition, 2.4% the top | cluster 0.27%, feed 0.24% | `signoff` ir |
-| Scan | full scan, chains in one domain and level | cluster 2 chains (1,555, 1,556), feed 3, top 2 of its own plus 11 through the partitions; shift simulation passes on the routed partitions | `make scan-sim-nsu_cluster`, `-nsu_feed` |
+| Static IR drop | 0.6% a partition, 2.4% the top | cluster 0.27%, feed 0.24%; top passes its 2.4% | `signoff` ir |
+| Scan | full scan, chains in one domain and level | cluster 2 chains (1,555, 1,556), feed 3, top 2 of its own plus 11 through the partitions; shift simulation passes on every routed level, the top's 13 chains through the partitions included | `make scan-sim-LEVEL` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 28 of 30, 18 of 20; cluster 27 of 30 (with its three runs); feed 28 of 30 | `signoff` mutants |
-| Sign-off | SIGNOFF PASS at every level | partitions: all checks pass but electrical (slew) and record; top: structure, crossings, sdc, constrained, exceptions, corners and parasitics pass; slack, clocks and electrical fail; the rest not run | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at every level | partitions: all checks pass but electrical (slew) and record; top: 25 checks pass (DRC, LVS, IR, gate simulation and mutants among them); slack, clocks, electrical, levels and record fail | `signoff/pending` |
 
 ## RTL freeze
 
@@ -75,6 +80,9 @@ Closed:
   for the slow, typical and fast corners, each in a session of its own.
 - `signoff run` in full on both partitions: everything passes but the slew
   limit (cluster 18 pins, feed 1 pin, by up to 9 ps) and the record of figures.
+- `signoff run` in full on the top: 25 checks pass, DRC and LVS among them.
+- Flat timing across the hierarchy on every level's routed netlist and SPEF,
+  and the top's scan shift simulation through its 13 chains, have run.
 - Own checks, each seen to fail on a bad input: four-state reset simulation
   (`make xprop`), layout checks (`make layout-check-LEVEL`), rounding reserve
   (`make rq-reserve`), scan shift simulation (`make scan-sim-LEVEL`), flat
@@ -83,14 +91,16 @@ Closed:
 
 Open:
 
-- The top: its full `signoff run` (function, layout, DRC, LVS, IR, levels),
-  flat timing across the hierarchy on the routed SPEFs and the top's scan
-  shift simulation have not run. Of the checks that ran, slack fails (-158.6
-  ps setup from the AXI ready inputs and the distribution stage, 251
-  endpoints; shift mode -216.7 ps), clocks fail (port-register skew 67 ps
-  against 45, clock slew 226 ps on 41 spare-flop clock pins at TT against
-  60), and electrical fails (163 pins over the slew limit at SS, worst 556 ps
-  in the distribution stage, 2 over capacitance).
+- The top's timing: slack fails (-158.6 ps setup from the AXI ready inputs
+  and the distribution stage, 251 endpoints carrying 467 hold buffers; shift
+  mode -216.7 ps), clocks fail (port-register skew 67 ps against 45, clock
+  slew 226 ps on 41 spare-flop clock pins at TT against 60), and electrical
+  fails (163 pins over the slew limit at SS, worst 556 ps on the weight bus,
+  2 over capacitance). Flat timing adds -153.6 ps on the weight bus into a
+  cluster and -9.4 ps of hold at fast. The cause is the top's spread of
+  clock arrivals and long nets on M2 and M3; the fixes (clock nets on M4 to
+  M7, resistance-aware global routing, 20% slew margin) have been judged
+  only at global route so far.
 - Slew: the repair on the routed database (`make cluster-eco feed-eco`,
   `flow/scripts/eco_repair.tcl`) rerouted far more than it changed on its
   first runs and was stopped; the misses stand in `signoff/pending`.
