@@ -499,12 +499,19 @@ Clock distribution
 
 Both clocks enter on the south edge below the feed. The core_clk tree of the
 top reaches the clock pins of the four clusters, the feed and the top's own
-registers. The cluster clock pins sit on the clusters' outer edges, which
-face the south and north strips, and the copies are mirror images about
-x = 151.6 um and y = 115.56 um, so a symmetric trunk through the two vertical
-channels and the strips reaches all four with equal length. The top's tree is
-balanced against the insertion delay that each partition's Liberty view gives
-for its own tree.
+registers. The cluster clock pins face the horizontal channel between the
+cluster rows, and the copies are mirror images about x = 151.6 um and
+y = 115.56 um, so the four pins sit symmetrically about the feed. The top's
+tree is balanced against the insertion delay that each partition's Liberty
+view gives for its own tree.
+
+The tree builder and the repairs after it estimate clock wires with M5's
+resistance, so the top routes its clock nets on M4 to M7 only. Routed on M2
+and M3, the trunks had spread the top's register clock arrivals over 163 ps
+at SS. A register that the tree builder left on a branch net, as it does with
+a spare flop alone in a channel, is moved to the nearest leaf of the same
+clock after the tree is built, and the SRAMs' clock pins join the leaf of the
+nearest register in the same way.
 
 Resets
 ------
@@ -985,9 +992,10 @@ against its south edge, with their pins facing inward. The kit's pins are on
 the macro's left edge, so the east SRAM is placed R0 and the west SRAM is
 mirrored (MY). The logic has the 81.56 - 17.80 = 63.76 um between the SRAMs
 and the 103.68 - 85.10 = 18.58 um of rows above them along the north edge.
-The bus ports (wb_*, gf_* and px_*) are on M5 on the north edge, between
-x = 19.80 and 79.56 um, 2 um clear of the SRAMs. The clock, reset, scan and
-eco ports are on M5 on the south edge.
+Every port is on M5 on the north edge, between x = 19.80 and 79.56 um, 2 um
+clear of the SRAMs: the bus ports (wb_*, gf_* and px_*) and the clock, reset,
+scan and eco ports. A port on the south edge would face the die's edge in
+every orientation, where the top has no rows for its clock and port buffers.
 
 The four copies are placed R0 (SW), MY (SE), MX (NW) and R180 (NE), so that
 every copy's bus pins face the bus channel. SRAMs are mirrored and never rotated,

@@ -67,3 +67,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 # kept within 40 um, less than a partition's width, and buffers off the blocks.
 # The stock arguments are repeated, since CTS_ARGS replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -sink_clustering_max_diameter 40
+
+# registers that the tree builder left on a branch net join the nearest leaf
+export NSU_POST_CTS_STEPS = $(FLOW_DIR)/scripts/branch_sinks.tcl

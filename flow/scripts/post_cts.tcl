@@ -2,6 +2,11 @@
 # port budgets count from the built tree's mean arrival, then setup and hold are
 # repaired and the design legalized
 source $::env(NSU_FLOW_DIR)/scripts/sram_clock_attach.tcl
+
+# the level's own steps
+foreach step $::env(NSU_POST_CTS_STEPS) {
+  source $step
+}
 set ::clock_tree_built 1
 read_sdc $::env(NSU_SDC)
 estimate_parasitics -placement
