@@ -26,3 +26,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-23-top-signoff-1,conure_nsu,final,-158.6,-12040,-1.1,0,0,2294.7,,signoff run in full on top-route-1: 25 checks pass (drc lvs ir gatesim mutants among them); slack clocks electrical open; levels record fail
 2026-12-23-flat-timing-1,conure_nsu,final,-156.6,-13381.7,-9.4,,,,,make flat-timing on every level's 6_final netlist and SPEF; slow/shift -216.7; weight bus into u_cluster_se -153.6 (its 556 ps slew)
 2026-12-23-top-grt-2,conure_nsu,grt,15.4,0,0,0,,,,scratch build on the same partition views: clock nets on M4-M7; resistance-aware global route; slew and load margins 20%; no slew or cap violation in the flow report
+2026-12-23-cluster-route-3,nsu_cluster,final,29.4,0,4.7,0,0,3789.4,27996,10% slew and load margin; frozen outline; SIGNOFF PASS (28 checks) on the second full run once the pending rows were removed; figures recorded in runs/signoff.csv
+2026-12-23-feed-route-3,nsu_feed,final,-0.8,-0.8,12.3,0,0,2934.3,20589,10% slew and load margin; signoff: 25 pass; slack (one output 0.8 ps) and electrical (14 slew pins at FF up to 326.5 ps) fail; feed-eco run on it
