@@ -127,9 +127,9 @@ scan-selftest: | build
 .PHONY: signoff flow-all signoff-levels own-checks
 flow-all:
 	$(PYTHON) scripts/keep_mtimes.py restore
-	$(MAKE) cluster-final feed-final
+	$(MAKE) cluster-eco feed-eco
 	$(MAKE) cluster-abstract feed-abstract
-	$(MAKE) top-final
+	$(MAKE) top-eco
 	$(PYTHON) scripts/keep_mtimes.py record
 
 signoff-levels:

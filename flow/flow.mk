@@ -61,11 +61,19 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$(call orfs,$(2)) finish
 
-# last repairs on the routed database (flow/scripts/eco_repair.tcl), then the
-# final report, netlist, extraction and GDS again from its result
-$(1)-eco:
-	$$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair
-	$$(call orfs,$(2)) do-6_report do-gds
+# last repairs on the routed database (flow/scripts/eco_repair.tcl) of a level that
+# sets NSU_ECO, then the final report, netlist, extraction and GDS again from its
+# result; eco_repair.sha1 marks a database that has had them
+$(1)-eco: $(1)-final
+	if ! grep -q '^export NSU_ECO = 1' flow/$(2)/config.mk; then \
+	  echo "$(2): no repair stage on the routed database"; \
+	elif sha1sum --status -c $$(call results,$(2))/eco_repair.sha1 2>/dev/null; then \
+	  echo "$(2): the routed database has had its repairs"; \
+	else \
+	  $$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+	  $$(call orfs,$(2)) do-6_report do-gds && \
+	  sha1sum $$(call results,$(2))/6_1_fill.odb > $$(call results,$(2))/eco_repair.sha1; \
+	fi
 
 $(1)-clean:
 	$$(call orfs,$(2)) clean_all
@@ -81,7 +89,7 @@ $(eval $(call level_targets,top,conure_nsu))
 # tree (4_cts) or placement (3_place). NSU_VIEWS_ONLY=1 writes them from the
 # database as it stands, without bringing the stages up to date first.
 ABSTRACT_SOURCE ?= 6_final
-abstract_stage = $(if $(filter 3_place,$(ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),cts,final))
+abstract_stage = $(if $(filter 3_place,$(ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),cts,eco))
 
 # $(1): short name, $(2): level
 define view_targets

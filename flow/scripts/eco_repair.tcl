@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# the level's own edits; nets whose pins they move are left in ::nsu_clock_touched
+set ::nsu_clock_touched {}
+foreach step $::env(NSU_ECO_STEPS) {
+  source $step
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 2
 repair_timing -hold -hold_margin 5
@@ -72,6 +78,9 @@ foreach name [dict keys $before] {
     puts "eco_repair: removed $name"
   }
 }
+foreach net $::nsu_clock_touched {
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -80,12 +89,15 @@ dict for {name net} $touched {
 }
 puts "eco_repair: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
 global_route -end_incremental
+if {[dict size $touched] == 0} {
+  puts "eco_repair: nothing to route"
+}
 
 # The router can stop on a pin of an untouched net that a changed cell now crowds
 # (DRT-1231, no access point). That net loses its wires too, and the router runs
 # again; the pin's name is read from the log, since the error carries only its id.
 set log_file [file join $::env(LOG_DIR) eco_repair.log]
-for {set attempt 1} {1} {incr attempt} {
+for {set attempt 1} {[dict size $touched] > 0} {incr attempt} {
   if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} {
     break
   }
