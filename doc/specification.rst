@@ -510,8 +510,8 @@ resistance, so the top routes its clock nets on M4 to M7 only. Routed on M2
 and M3, the trunks had spread the top's register clock arrivals over 163 ps
 at SS. A register that the tree builder left on a branch net, as it does with
 a spare flop alone in a channel, is moved to the nearest leaf of the same
-clock in the repair stage on the routed database, and the SRAMs' clock pins
-join the leaf of the nearest register after the tree is built.
+clock after the tree is built, and the SRAMs' clock pins join the leaf of
+the nearest register in the same way.
 
 Resets
 ------

@@ -69,8 +69,6 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export NSU_PRE_CTS_STEPS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export NSU_POST_CTS_STEPS ?=
-# repairs on the routed database (make LEVEL-eco), for a level that sets NSU_ECO = 1
-export NSU_ECO_STEPS ?=
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 # the repair ends 15 ps past zero, since a fresh session picks its own reference
 # register for the port budgets and moved port hold by up to 9 ps

@@ -61,18 +61,18 @@ $(1)-route: $(1)-cts
 $(1)-final: $(1)-route
 	$$(call orfs,$(2)) finish
 
-# last repairs on the routed database (flow/scripts/eco_repair.tcl) of a level that
-# sets NSU_ECO, then the final report, netlist, extraction and GDS again from its
-# result; eco_repair.sha1 marks a database that has had them
+# last repairs on the routed database, by Vt swaps alone (flow/scripts/eco_vt_swap.tcl),
+# for a level that sets NSU_ECO; then the final report, netlist, extraction and GDS
+# again from its result. eco_vt_swap.sha1 marks a database that has had them.
 $(1)-eco: $(1)-final
 	if ! grep -q '^export NSU_ECO = 1' flow/$(2)/config.mk; then \
 	  echo "$(2): no repair stage on the routed database"; \
-	elif sha1sum --status -c $$(call results,$(2))/eco_repair.sha1 2>/dev/null; then \
+	elif sha1sum --status -c $$(call results,$(2))/eco_vt_swap.sha1 2>/dev/null; then \
 	  echo "$(2): the routed database has had its repairs"; \
 	else \
-	  $$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair && \
+	  $$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt_swap.tcl RUN_LOG_NAME_STEM=eco_vt_swap && \
 	  $$(call orfs,$(2)) do-6_report do-gds && \
-	  sha1sum $$(call results,$(2))/6_1_fill.odb > $$(call results,$(2))/eco_repair.sha1; \
+	  sha1sum $$(call results,$(2))/6_1_fill.odb > $$(call results,$(2))/eco_vt_swap.sha1; \
 	fi
 
 $(1)-clean:

@@ -68,7 +68,5 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/pre_final_report.tcl
 # The stock arguments are repeated, since CTS_ARGS replaces them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware -sink_clustering_max_diameter 40
 
-# Repairs on the routed database (make top-eco). Registers that the tree builder
-# left on a branch net join the nearest leaf there first.
-export NSU_ECO = 1
-export NSU_ECO_STEPS = $(FLOW_DIR)/scripts/branch_sinks.tcl
+# registers that the tree builder left on a branch net join the nearest leaf
+export NSU_POST_CTS_STEPS = $(FLOW_DIR)/scripts/branch_sinks.tcl

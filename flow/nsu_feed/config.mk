@@ -15,6 +15,6 @@ export PLACE_DENSITY = 0.60
 # scan chains by clock port
 export NSU_SCAN_CHAINS = core_clk:0,1 fab_clk:2
 
-# Repairs on the routed database (make feed-eco): the third routed pass missed by
+# Vt swaps on the routed database (make feed-eco): the third routed pass missed by
 # 0.8 ps on one output and had 14 pins at FF up to 326.5 ps of slew.
 export NSU_ECO = 1
