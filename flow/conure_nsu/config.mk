@@ -70,3 +70,6 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware 
 
 # registers that the tree builder left on a branch net join the nearest leaf
 export NSU_POST_CTS_STEPS = $(FLOW_DIR)/scripts/branch_sinks.tcl
+
+# Vt swaps on the routed database (make top-eco), within LVT and RVT
+export NSU_ECO = 1
