@@ -28,3 +28,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-23-top-grt-2,conure_nsu,grt,15.4,0,0,0,,,,scratch build on the same partition views: clock nets on M4-M7; resistance-aware global route; slew and load margins 20%; no slew or cap violation in the flow report
 2026-12-23-cluster-route-3,nsu_cluster,final,29.4,0,4.7,0,0,3789.4,27996,10% slew and load margin; frozen outline; SIGNOFF PASS (28 checks) on the second full run once the pending rows were removed; figures recorded in runs/signoff.csv
 2026-12-23-feed-route-3,nsu_feed,final,-0.8,-0.8,12.3,0,0,2934.3,20589,10% slew and load margin; signoff: 25 pass; slack (one output 0.8 ps) and electrical (14 slew pins at FF up to 326.5 ps) fail; feed-eco run on it
+2026-12-23-feed-eco-1,nsu_feed,eco,-102.0,-141.2,,0,0,,,repair on the routed feed with resizing and buffers: every net rerouted (33 min); a delay cell put in as a wire repeater; -102.0 ps in the flow's report; discarded (6_1_fill remade from 5_route)
+2026-12-23-feed-eco-2,nsu_feed,eco,12.2,0,12.3,0,0,2934.3,20589,Vt swaps only (8 cells) on feed-route-3; signoff: 26 checks pass; electrical open (9 pins at FF up to 324.5 ps on one BUFx10 SLVT net of 60 loads)
+2026-12-23-top-route-3,conure_nsu,final,-10.6,-10.6,6.4,0,0,,,views of feed-route-3 and cluster-route-3; clock nets on M4-M7; resistance-aware global route (30 min, 0 overflow); slew and load margins 20%; flow report: 1 setup endpoint, 3 slew pins
+2026-12-23-top-eco-1,conure_nsu,eco,6.0,0,6.8,0,0,,,Vt swaps only (168 cells RVT to LVT) on top-route-3; flow report with no violation

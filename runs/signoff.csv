@@ -23,8 +23,8 @@ nsu_feed,exceptions,6
 nsu_feed,hold_slack_ns,0.01232
 nsu_feed,max_delays_ns,0.9
 nsu_feed,period_ns,0.909
-nsu_feed,power_mw,12.6228
-nsu_feed,setup_slack_ns,-0.000803
+nsu_feed,power_mw,12.6241
+nsu_feed,setup_slack_ns,0.012168
 nsu_feed,synth_cells,17265
 nsu_feed,timed_endpoints,14794
 nsu_feed,wire_length_um,112083
