@@ -11,21 +11,19 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
-**Status: not signed off.** Every level has been through the whole flow to
-GDS and `signoff run` has run in full on each of them, the top on the
-partitions' final views. Flat timing across the hierarchy, the top's scan
-shift simulation and its layout check have run on the routed levels. The RTL
-is frozen (see below). Figures name the run in `runs/runs.csv` or the check
-that gave them. The routed databases behind them were built from the RTL of
-`70291f7`, the partitions with the flow files from before `f4b3ab0` (their
-scan port buffers joined the supplies only at the final report) and the top
-with those of `387c156`; later commits change the outline's
-source (the same outlines), the slew margins, and the top's clock routing
-layers and global routing, whose effect so far is known only at global route.
-The run records "Scan, routing and the first full sign-off of the partitions"
-(`runs/2026-12-23-scan-route-signoff.rst`) and "The routed top: full
-sign-off, flat timing and scan shift" (`runs/2026-12-23-top-signoff-flat-timing.rst`)
-have the details.
+**Status: not signed off.** `nsu_cluster` gives SIGNOFF PASS (third routed
+pass, 2026-12-23-cluster-route-3). `nsu_feed` passes 26 checks after a Vt-swap
+repair on its routed database; 9 pins at FF are up to 4.5 ps over the slew
+limit on one net. The top's third pass (2026-12-23-top-route-3 and top-eco-1)
+passes functional setup and hold, port skew and every slew and load limit; a
+shift-mode bound on the core reset misses by 88.1 ps and 5 spare flops' clock
+pins have too much slew. Every miss stands in `signoff/pending`. The run
+record "Third pass: slew margins, clock layers and Vt-swap repairs"
+(`runs/2026-12-23-third-pass.rst`) has the figures; the earlier records have
+the first two passes. The third-pass databases were built from the RTL of
+`70291f7` and the flow of this commit, except that the top's tree was built
+before `flow/scripts/branch_sinks.tcl` was added after it. The tables below
+still give second-pass figures where no third-pass figure is named.
 
 ## Targets and measured results
 
