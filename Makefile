@@ -91,6 +91,18 @@ rq-reserve: | build
 	  openroad -exit -no_init -no_splash flow/scripts/report_rq_reserve.tcl > build/rq-reserve/nsu_cluster.log
 	$(PYTHON) scripts/check_rq_reserve.py --json build/rq-reserve/nsu_cluster.json --out build/rq-reserve/report.json
 
+# the same on the respin's cluster: the increment now reads the spare gate of
+# change (a), and guard, LSB and sticky must still arrive 90 ps ahead of it
+RESPIN_CLUSTER_RESULTS := build/flow/nsu_cluster/results/asap7/nsu_cluster/respin
+.PHONY: rq-reserve-respin
+rq-reserve-respin: | build
+	mkdir -p build/rq-reserve
+	test -f $(RESPIN_CLUSTER_RESULTS)/6_final.spef || { echo "rq-reserve-respin: no routed respin cluster"; exit 1; }
+	NSU_ODB=$(RESPIN_CLUSTER_RESULTS)/6_final.odb NSU_SPEF=$(RESPIN_CLUSTER_RESULTS)/6_final.spef \
+	  NSU_SDC=flow/sdc/nsu_cluster.sdc NSU_OUT=build/rq-reserve/nsu_cluster_respin.json \
+	  openroad -exit -no_init -no_splash flow/scripts/report_rq_reserve.tcl > build/rq-reserve/nsu_cluster_respin.log
+	$(PYTHON) scripts/check_rq_reserve.py --json build/rq-reserve/nsu_cluster_respin.json --out build/rq-reserve/report_respin.json
+
 # the layout, reserve and GDS comparison judges on their good and bad cases
 scripts-selftest:
 	scripts/selftest.sh
@@ -160,8 +172,9 @@ respin-all:
 	$(MAKE) respin-top respin-synth-top
 
 # the respin's own checks: its directed runs, the table of spares used and the
-# layers below M1 against the base stepping, on the cluster and the merged top
-respin-checks: respin-bench respin-spares compare-gds
+# layers below M1 against the base stepping, on the cluster and the merged top, and
+# the rounding reserve on the new increment path
+respin-checks: respin-bench respin-spares compare-gds rq-reserve-respin
 compare-gds:
 	status=0; \
 	for level in nsu_cluster conure_nsu; do \

@@ -21,6 +21,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
+# the scripts of the repair steps $(1) on the routed database
+eco_scripts = $(foreach step,$(1),flow/scripts/$(step).tcl) flow/scripts/leaf_split.tcl
+
 # $(1): short name, $(2): level
 define level_targets
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-eco $(1)-check $(1)-clean
@@ -63,19 +66,34 @@ $(1)-final: $(1)-route
 
 # last repairs on the routed database, by Vt swaps alone (flow/scripts/eco_vt_swap.tcl)
 # and, at the top, port registers onto a leaf near the mean clock arrival
-# (eco_port_clock.tcl), for a level that sets NSU_ECO; then the final report, netlist, extraction and GDS
-# again from its result. eco_vt_swap.sha1 marks a database that has had them.
+# (eco_port_clock.tcl) and placement repairs (eco_top_repair.tcl), for a level that
+# sets NSU_ECO; then the final report, netlist, extraction and GDS again from its
+# result. The stage starts from a copy of the finished database (pre_eco/), taken
+# when 6_1_fill.odb is none of the stage's own databases, so that a changed or
+# failed step is run again from the same input. eco_vt_swap.sha1 holds the result
+# and the steps' scripts: a change in either runs the stage again.
 $(1)-eco: $(1)-final
 	if ! grep -q '^export NSU_ECO = 1' flow/$(2)/config.mk; then \
 	  echo "$(2): no repair stage on the routed database"; \
 	elif sha1sum --status -c $$(call results,$(2))/eco_vt_swap.sha1 2>/dev/null; then \
 	  echo "$(2): the routed database has had its repairs"; \
 	else \
+	  R=$$(call results,$(2)); \
+	  current=$$$$(sha1sum < $$$$R/6_1_fill.odb | cut -d' ' -f1); \
+	  if [ -f $$$$R/pre_eco/6_1_fill.odb ] && grep -qx "$$$$current" $$$$R/pre_eco/known.sha1 2>/dev/null; then \
+	    echo "$(2): repair stage again from pre_eco/"; \
+	    cp $$$$R/pre_eco/6_1_fill.odb $$$$R/pre_eco/6_1_fill.sdc $$$$R/pre_eco/6_final.spef $$$$R/ || exit 1; \
+	  else \
+	    rm -rf $$$$R/pre_eco && mkdir -p $$$$R/pre_eco && \
+	    cp $$$$R/6_1_fill.odb $$$$R/6_1_fill.sdc $$$$R/6_final.spef $$$$R/pre_eco/ && \
+	    echo "$$$$current" > $$$$R/pre_eco/known.sha1 || exit 1; \
+	  fi; \
 	  for step in $$(or $$(NSU_ECO_STEPS_$(2)),eco_vt_swap); do \
 	    $$(call orfs,$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$$$$step.tcl RUN_LOG_NAME_STEM=$$$$step || exit 1; \
+	    sha1sum < $$$$R/6_1_fill.odb | cut -d' ' -f1 >> $$$$R/pre_eco/known.sha1; \
 	  done && \
 	  $$(call orfs,$(2)) do-6_report do-gds && \
-	  sha1sum $$(call results,$(2))/6_1_fill.odb > $$(call results,$(2))/eco_vt_swap.sha1; \
+	  sha1sum $$$$R/6_1_fill.odb $$(call eco_scripts,$$(or $$(NSU_ECO_STEPS_$(2)),eco_vt_swap)) > $$$$R/eco_vt_swap.sha1; \
 	fi
 
 $(1)-clean:

@@ -36,11 +36,26 @@ RESPIN_TOP_VIEWS = \
 	NSU_BLOCK_LIBS_FAST='$(call respin_results,nsu_cluster)/nsu_cluster_FF.lib $(call respin_base,nsu_feed)/nsu_feed_FF.lib' \
 	ADDITIONAL_GDS='$(call respin_results,nsu_cluster)/6_final.gds $(call respin_base,nsu_feed)/6_final.gds'
 
+# Detailed routing of the edit, tried up to three times: a try that stops on pins
+# without an access point (DRT-1231) hands those pins to the next, which routes
+# their nets again (flow/scripts/respin_route.tcl). $(1): level, $(2): make variables
+respin_route_tries = R=$(call respin_results,$(1)); \
+	L=$(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(RESPIN_VARIANT); \
+	rm -f $$R/respin_reroute_pins.txt && touch $$R/respin_reroute_pins.txt || exit 1; \
+	for try in 1 2 3; do \
+	  if $(call respin_orfs,$(1)) $(2) NSU_RESPIN_REROUTE_PINS=$$R/respin_reroute_pins.txt \
+	      run RUN_SCRIPT=$(CURDIR)/flow/scripts/respin_route.tcl RUN_LOG_NAME_STEM=respin_route_$$try; then exit 0; fi; \
+	  new=$$(grep -o 'DRT-1231\] Pin [^ ]* does not' $$L/respin_route_$$try.log | awk '{print $$3}' | sort -u); \
+	  if [ -z "$$new" ] || [ $$try = 3 ]; then echo "respin: routing try $$try of $(1) failed"; exit 1; fi; \
+	  echo "respin: try $$try of $(1) stopped on pins without access: $$new"; \
+	  echo "$$new" >> $$R/respin_reroute_pins.txt; \
+	done
+
 # ECO on the base database, final report and GDS, then the comparison with the base
 .PHONY: respin-cluster respin-top
 respin-cluster:
 	$(call respin_orfs,nsu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/scripts/respin_eco.tcl RUN_LOG_NAME_STEM=respin_eco
-	$(call respin_orfs,nsu_cluster) run RUN_SCRIPT=$(CURDIR)/flow/scripts/respin_route.tcl RUN_LOG_NAME_STEM=respin_route
+	$(call respin_route_tries,nsu_cluster,)
 	$(call respin_orfs,nsu_cluster) do-6_report do-gds
 	python3 scripts/respin_compare.py $(call respin_base,nsu_cluster)/6_final.def $(call respin_results,nsu_cluster)/6_final.def \
 	  --json $(call respin_results,nsu_cluster)/respin_compare.json
@@ -53,7 +68,7 @@ respin-cluster:
 
 respin-top: | $(RESPIN_CLUSTER_VIEWS)
 	$(call respin_orfs,conure_nsu) $(RESPIN_TOP_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/respin_eco.tcl RUN_LOG_NAME_STEM=respin_eco
-	$(call respin_orfs,conure_nsu) $(RESPIN_TOP_VIEWS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/respin_route.tcl RUN_LOG_NAME_STEM=respin_route
+	$(call respin_route_tries,conure_nsu,$(RESPIN_TOP_VIEWS))
 	$(call respin_orfs,conure_nsu) $(RESPIN_TOP_VIEWS) do-6_report do-gds
 	python3 scripts/respin_compare.py $(call respin_base,conure_nsu)/6_final.def $(call respin_results,conure_nsu)/6_final.def \
 	  --json $(call respin_results,conure_nsu)/respin_compare.json

@@ -190,6 +190,7 @@ def load(path):
             "loads": count(record, "loads", where),
             "clock_net": flag(record, "clock_net", where),
             "reset_tree": flag(record, "reset_tree", where),
+            "scan_link": flag(record, "scan_link", where),
         })
 
     # every HB instance of the layout has its record, and no other
@@ -395,7 +396,10 @@ def check_hold_cells(report, layout):
                     f"{len(clock)} of {scope} on the clock network, e.g. {example(clock[0])}",
                     cells=len(clock))
 
-    reset = [cell for cell in cells if cell["reset_tree"]]
+    # a cell whose output reaches only scan data inputs delays a shift path, not
+    # the reset, even where its input hangs on a reset net
+    reset = [cell for cell in cells if cell["reset_tree"] and not cell["scan_link"]]
+    scan_only = [cell for cell in cells if cell["reset_tree"] and cell["scan_link"]]
     if not layout["reset_sources"]:
         report.item(False, "delay cell reset", "the dump found no reset net, so HB cells cannot be judged on a reset tree")
     else:
@@ -404,6 +408,10 @@ def check_hold_cells(report, layout):
                     f"{', '.join(layout['reset_sources'])}" if not reset else
                     f"{len(reset)} of {scope} on a reset tree: " + ", ".join(example(cell) for cell in reset[:4]),
                     cells=len(reset))
+        if scan_only:
+            report.item(None, "delay cell reset", f"{plural(len(scan_only), 'HB cell')} on a reset net "
+                        f"{'drives' if len(scan_only) == 1 else 'drive'} only scan data inputs "
+                        "(a shift path's hold), e.g. " + example(scan_only[0]))
 
 
 def check_channels(report, layout):

@@ -52,6 +52,7 @@ layout nsu_cluster layout_hold_good.json none
 layout nsu_cluster layout_hold_fanout.json "delay cell fanout"
 layout nsu_cluster layout_hold_clock.json "delay cell clock"
 layout nsu_cluster layout_hold_reset.json "delay cell reset"
+layout nsu_cluster layout_hold_reset_scan.json none
 layout nsu_cluster layout_hold_no_reset.json "delay cell reset"
 layout nsu_cluster layout_hold_missing_field.json "input"
 layout nsu_cluster layout_hold_unlisted.json "input"

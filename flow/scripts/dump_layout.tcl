@@ -197,8 +197,54 @@ puts $out "  \"clock_nets\": [array size clock_nets],"
 puts $out "  \"reset_nets\": [array size reset_nets],"
 puts $out "  \"reset_sources\": \[[join $reset_sources ", "]\],"
 
+# Scan links: an HB cell whose output reaches, through repeaters, only scan data
+# inputs (a scan flop's SI, a partition's scan_in, a scan_out port) delays a shift
+# path and nothing else. Such a cell can hang off a reset net where a reset
+# synchronizer's flop is also a scan cell: on the top built from this flow,
+# hold2509 sat between u_reset_ctrl/u_xcore_sync and the SI pin of the next flop
+# in its chain, one load, and the reset loads saw no delay from it. The record
+# says so, and the check judges such a cell as off the reset tree.
+proc scan_link {net} {
+  set nets [list $net]
+  array set seen {}
+  set loads 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[info exists seen([$net getName])]} {
+      continue
+    }
+    set seen([$net getName]) 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        continue
+      }
+      if {![regexp {^scan_out} [$bterm getName]]} {
+        return false
+      }
+      incr loads
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[repeater $master]} {
+        lappend nets {*}[output_nets $inst]
+      } elseif {([$master isSequential] && $pin eq "SI") || ([$master isBlock] && [regexp {^scan_in} $pin])} {
+        incr loads
+      } else {
+        return false
+      }
+    }
+  }
+  return [expr {$loads > 0 ? "true" : "false"}]
+}
+
 # HB delay cells: the net on each side, the loads of the output net (cell pins and
-# output ports) and whether either net is in the clock or a reset network
+# output ports), whether either net is in the clock or a reset network, and
+# whether the output reaches only scan data inputs
 proc json_net {net} {
   return [expr {$net eq "NULL" ? "null" : [json_string [$net getName]]}]
 }
@@ -241,8 +287,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  lappend rows [format {    {"name": %s, "master": %s, "input_net": %s, "output_net": %s, "loads": %d, "clock_net": %s, "reset_tree": %s}} \
-    [json_string [$inst getName]] [json_string [$master getName]] [json_net $input] [json_net $output] $loads $clock $reset]
+  set scan [expr {$output eq "NULL" ? "false" : [scan_link $output]}]
+  lappend rows [format {    {"name": %s, "master": %s, "input_net": %s, "output_net": %s, "loads": %d, "clock_net": %s, "reset_tree": %s, "scan_link": %s}} \
+    [json_string [$inst getName]] [json_string [$master getName]] [json_net $input] [json_net $output] $loads $clock $reset $scan]
 }
 puts $out "  \"hold_cells\": \[\n[join $rows ",\n"]\n  \]"
 puts $out "\}"

@@ -17,6 +17,16 @@
 # port buffer more than NSU_PORT_BUFFER_REACH um from its pin, on a path with less
 # than 10 ps of setup slack at SS, moves next to the pin and becomes a BUFx12f.
 #
+# Slew. The Vt swaps (eco_vt_swap.tcl) cannot help a driver that is already of the
+# fastest Vt that the level allows. On the top built from this flow, a synthesis
+# BUFx2 in the colour buffer drove ten loads spread over 140 um; the wire was
+# estimated at 23.4 fF at placement and came out 36.1 fF once routed, and five of
+# its loads saw 341.9 ps of slew at SS against the kit's 320 (top-route-7). A
+# driver of any pin whose slew still exceeds NSU_ECO_SLEW_TARGET ps (default 288,
+# 90% of the limit, for the gap between the flow's extraction and sign-off's) is
+# upsized in its own family and Vt, to the smallest size that brings every load of
+# its net under the target, judged with the routed parasitics.
+#
 # The touched nets, and every net of a cell that legalisation moved, lose their
 # wires and are routed again, globally and then in detail, with the fill cells
 # taken out around the edit and put back after it.
@@ -103,8 +113,121 @@ foreach bterm [$block getBTerms] {
     [$bterm getName] [$buffer getName] $distance $slack]
 }
 
+# slew: drivers of pins over the target, upsized within their family and Vt
+set slew_target [expr {[info exists ::env(NSU_ECO_SLEW_TARGET)] ? $::env(NSU_ECO_SLEW_TARGET) : 288.0}]
+proc ::dont_use_master {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ::pin_names {master} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    lappend names [$mterm getName]
+  }
+  return [lsort $names]
+}
+# larger masters of the same family, Vt and pins, smallest area first
+proc ::larger_masters {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9p]+f?)(_ASAP7_75t_(R|L|SL))$} [$master getName] -> family size suffix]} {
+    return {}
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set pins [::pin_names $master]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${family}x\[0-9p\]+f?${suffix}\$" $name] || [::dont_use_master $name]} {
+        continue
+      }
+      set candidate_area [expr {[$candidate getWidth] * [$candidate getHeight]}]
+      if {$candidate_area <= $area || [::pin_names $candidate] ne $pins} {
+        continue
+      }
+      lappend found [list $candidate_area $candidate]
+    }
+  }
+  set masters {}
+  foreach entry [lsort -real -index 0 $found] {
+    lappend masters [lindex $entry 1]
+  }
+  return $masters
+}
+# the worst slew (ps) over the input pins on an instance's output nets
+proc ::worst_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set slew [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+set slew_drivers [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $slew_target} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+      utl::warn FLW 7186 "eco_top_repair: [get_full_name $pin] at [format %.1f $slew] ps has a driver that this step does not resize"
+      continue
+    }
+    dict set slew_drivers [$inst getName] $inst
+  }
+}
+set resized {}
+dict for {name inst} $slew_drivers {
+  set original [$inst getMaster]
+  set before_slew [::worst_load_slew $inst]
+  set chosen ""
+  foreach candidate [::larger_masters $original] {
+    $inst swapMaster $candidate
+    set chosen $candidate
+    if {[::worst_load_slew $inst] <= $slew_target} {
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    utl::warn FLW 7187 "eco_top_repair: $name ([$original getName]) has no larger size to take"
+    continue
+  }
+  lappend resized $inst
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+      lappend touched $net
+    }
+  }
+  puts [format "eco_top_repair: %s %s -> %s, worst load slew %.1f -> %.1f ps (target %.1f)" \
+    $name [$original getName] [$chosen getName] $before_slew [::worst_load_slew $inst] $slew_target]
+}
+
 if {[info exists ::env(NSU_ECO_DRY)] && $::env(NSU_ECO_DRY)} {
-  utl::info FLW 7174 "eco_top_repair: dry run, [llength $new_insts] leaf buffers and $upsized port buffers planned, nothing written"
+  utl::info FLW 7174 "eco_top_repair: dry run, [llength $new_insts] leaf buffers, $upsized port buffers and [llength $resized] slew drivers planned, nothing written"
   exit 0
 }
 if {![llength $touched]} {
@@ -120,7 +243,7 @@ remove_fillers
 # only the new and the moved buffers are legalised: every other cell is locked,
 # since a neighbour that legalisation moves can lose its pin access once the
 # wires around it stay (DRT-1231 on a moved scan flop, first try of this stage)
-set edited [concat $new_insts $port_buffers]
+set edited [concat $new_insts $port_buffers $resized]
 set statuses [dict create]
 foreach inst [$block getInsts] {
   if {[lsearch -exact $edited $inst] < 0 && [$inst getPlacementStatus] in {PLACED FIRM}} {
@@ -183,7 +306,7 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 7175 "eco_top_repair: $no_access pins without an access point"
-utl::info FLW 7172 "eco_top_repair: [llength $new_insts] leaf buffers added, $upsized port buffers moved, $moved cells placed anew, [llength $touched] nets to route again"
+utl::info FLW 7172 "eco_top_repair: [llength $new_insts] leaf buffers added, $upsized port buffers moved, [llength $resized] slew drivers upsized, $moved cells placed anew, [llength $touched] nets to route again"
 global_route -end_incremental
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -39,6 +39,42 @@ if {[llength $held]} {
   append_env_var access_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   log_cmd pin_access {*}$access_arguments
 }
+# Pins on which an earlier try of this session stopped with DRT-1231 (a pin without
+# an access point, on a net that the edit did not touch: the respin of the
+# fifth-pass top stopped twice on u_axi_master/u_aw_fifo/store[1][29]/SI). make
+# respin-* lists them from that try's log; their nets lose their wires and are
+# routed again on their own guides.
+if {[env_var_exists_and_non_empty NSU_RESPIN_REROUTE_PINS] && [file exists $::env(NSU_RESPIN_REROUTE_PINS)]} {
+  set handle [open $::env(NSU_RESPIN_REROUTE_PINS)]
+  set names [split [string trim [read $handle]] \n]
+  close $handle
+  set rerouted 0
+  foreach name $names {
+    if {$name eq ""} {
+      continue
+    }
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set pin_name [string range $name [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      utl::error FLW 994 "respin: pin $name of an earlier try not found"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} {
+      utl::error FLW 995 "respin: pin $name of an earlier try has no net"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+    puts "respin: net [$net getName] of $name routed again (DRT-1231 in an earlier try)"
+  }
+  utl::info FLW 996 "respin: $rerouted nets of pins without access in earlier tries routed again"
+}
 log_cmd detailed_route {*}$arguments
 
 set violations 0
