@@ -200,7 +200,9 @@ x = 24.56 um and every 50 um after, VSS pads at x = 52.16 um and every 50 um
 after, in rows at y = 25, 75, 125, 175 and 225 um, each over two straps of
 its rail (M8 and M9 straps every 10 um).
 The IR limit counts from those points, so the chip's own network up to the
-pads comes on top. The positions of the pads are to be agreed with the chip
+pads comes on top. Fed so, the unit's drop at SS was 1.81% on VDD and 1.79%
+on VSS (sign-off run 2026-12-24-top-signoff-6; an estimate, since the SRAMs'
+power comes from their typical-only model). The positions of the pads are to be agreed with the chip
 team. The twelve SRAMs take about 3.1 mW each when clocked, from the SRAM's
 typical-only Liberty, which is an estimate. The unit's total power comes from
 the sign-off workload run on the final netlist; the README gives the figure

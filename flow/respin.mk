@@ -11,6 +11,11 @@ RESPIN_CORES ?= 4
 # sign-off's router check and deck. Every net is therefore regular, and the
 # router may move neighbouring wires on M1 and above (RESPIN_HOLD=1 holds them).
 RESPIN_HOLD ?= 0
+# The top's incremental route stopped on DRT-1231 (a scan flop's SI pin without an
+# access point) in three tries, at another pin each time: there every signal net
+# but the clocks is routed again from its guides (flow/scripts/respin_route.tcl).
+RESPIN_REROUTE_ALL_nsu_cluster ?= 0
+RESPIN_REROUTE_ALL_conure_nsu ?= 1
 
 # $(1): level
 respin_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -43,7 +48,7 @@ respin_route_tries = R=$(call respin_results,$(1)); \
 	L=$(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(RESPIN_VARIANT); \
 	rm -f $$R/respin_reroute_pins.txt && touch $$R/respin_reroute_pins.txt || exit 1; \
 	for try in 1 2 3; do \
-	  if $(call respin_orfs,$(1)) $(2) NSU_RESPIN_REROUTE_PINS=$$R/respin_reroute_pins.txt \
+	  if $(call respin_orfs,$(1)) $(2) NSU_RESPIN_REROUTE_PINS=$$R/respin_reroute_pins.txt NSU_RESPIN_REROUTE_ALL=$(RESPIN_REROUTE_ALL_$(1)) \
 	      run RUN_SCRIPT=$(CURDIR)/flow/scripts/respin_route.tcl RUN_LOG_NAME_STEM=respin_route_$$try; then exit 0; fi; \
 	  new=$$(grep -o 'DRT-1231\] Pin [^ ]* does not' $$L/respin_route_$$try.log | awk '{print $$3}' | sort -u); \
 	  if [ -z "$$new" ] || [ $$try = 3 ]; then echo "respin: routing try $$try of $(1) failed"; exit 1; fi; \

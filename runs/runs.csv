@@ -15,7 +15,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-22-cluster-cts-2,nsu_cluster,cts,21.2,0,6.4,,,,,LVT clock gates; own buffer for their reset legs; hold margin 15 ps; propagated clocks; mean flop latency 288 ps
 2026-12-22-feed-cts-2,nsu_feed,cts,-33.7,-527.1,10.8,,,,,as cluster-cts-2; all failures from rst_core_n (u_col_gate enable; sequencer and parser resets); core latency 300 ps; fab 218 ps
 2026-12-22-top-place-3,conure_nsu,place,93.6,0,40.3,,,1750.1,13818,views from the partitions after CTS; wirelength-only global placement (GPL-0305 with timing and routability modes); worst own sigmoid path; SLVT 35.9%
-2026-12-23-feed-route-1,nsu_feed,final,-1.1,-1.1,11.8,0,0,2925,,scan; first routed pass; signoff: gatesim, ir (VSS 0.70%), electrical (scan_out buffers), slack failed
+2026-12-23-feed-route-1,nsu_feed,final,-1.1,-1.1,11.8,0,0,2925,,"scan; first routed pass; signoff: gatesim, ir (VSS 0.70%), electrical (scan_out buffers), slack failed"
 2026-12-23-cluster-place-3,nsu_cluster,place,5.8,0,,,,3362.2,25020,scan flops; ideal clocks; worst path from the broadcast input register
 2026-12-23-cluster-cts-3,nsu_cluster,cts,22.5,0,3.7,,,,,HB delay cells free: 876 hold buffers (about 4100 without); setup margin 15 ps; mean latency 273 ps
 2026-12-23-feed-cts-3,nsu_feed,cts,14.1,0,2.0,,,,,HB delay cells free: 1426 hold buffers (2784 without); core latency 289 ps; fab 220 ps
@@ -30,7 +30,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-23-feed-route-3,nsu_feed,final,-0.8,-0.8,12.3,0,0,2934.3,20589,10% slew and load margin; signoff: 25 pass; slack (one output 0.8 ps) and electrical (14 slew pins at FF up to 326.5 ps) fail; feed-eco run on it
 2026-12-23-feed-eco-1,nsu_feed,eco,-102.0,-141.2,,0,0,,,repair on the routed feed with resizing and buffers: every net rerouted (33 min); a delay cell put in as a wire repeater; -102.0 ps in the flow's report; discarded (6_1_fill remade from 5_route)
 2026-12-23-feed-eco-2,nsu_feed,eco,12.2,0,12.3,0,0,2934.3,20589,Vt swaps only (8 cells) on feed-route-3; signoff: 26 checks pass; electrical open (9 pins at FF up to 324.5 ps on one BUFx10 SLVT net of 60 loads)
-2026-12-23-top-route-3,conure_nsu,final,-10.6,-10.6,6.4,0,0,,,views of feed-route-3 and cluster-route-3; clock nets on M4-M7; resistance-aware global route (30 min, 0 overflow); slew and load margins 20%; flow report: 1 setup endpoint, 3 slew pins
+2026-12-23-top-route-3,conure_nsu,final,-10.6,-10.6,6.4,0,0,,,"views of feed-route-3 and cluster-route-3; clock nets on M4-M7; resistance-aware global route (30 min, 0 overflow); slew and load margins 20%; flow report: 1 setup endpoint, 3 slew pins"
 2026-12-23-top-eco-1,conure_nsu,eco,6.0,0,6.8,0,0,,,Vt swaps only (168 cells RVT to LVT) on top-route-3; flow report with no violation
 2026-12-23-flat-timing-2,conure_nsu,final,6.0,0,3.9,,,,,make flat-timing on top-eco-1 with the third-pass partitions; slow/shift -88.1 on the core reset bound
 2026-12-23-top-signoff-3,conure_nsu,final,-88.1,,6.8,0,0,2249.5,16419,signoff run in full on top-eco-1 (third pass): drc lvs ir (1.87%) power (91.9 mW; SRAMs estimated) and 22 more pass; slack (shift core reset bound -88.1 on 18 endpoints) and clocks (5 spare flop clock pins up to 156.3 ps at TT) open; electrical and record failed only on obsolete pending rows; levels open (feed)
@@ -40,7 +40,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-23-top-signoff-4,conure_nsu,final,11.0,0,6.2,0,0,2318.3,16712,signoff run in full with --record on top-route-4: 28 checks pass (drc lvs ir 1.85% power 92.7 mW estimated mutants levels slack with shift mode); clocks fail on port skew (spare_g03_sdfh_0_1 ends scan chain 11 on a leaf 53.1 ps off the mean; limit 45.5)
 2026-12-23-flat-timing-3,conure_nsu,final,-83.5,-528.0,1.9,,,,,make flat-timing on top-route-4 and the fourth-pass partitions: slow/func setup -83.5 on 7 paths (wb_col bits from u_distribution into u_cluster_se and u_cluster_ne: 770 ps slew at the partition input and two HB4 hold cells there); slow/shift +101.8; hold +2.6 slow and +1.9 fast
 2026-12-23-top-route-5,conure_nsu,final,3.7,0,-13.2,0,0,,,scratch build (build/flow_top5) on the fourth-pass partitions with a 320 ps input slew limit on their views; global route 12 extra iterations; 89 Vt swaps; port-register repair found nothing to move; flow report hold -13.2 ps at FF into the color SRAM u_color_0 (typical-only view); no sign-off run
-2026-12-23-flat-timing-4,conure_nsu,final,14.2,0,-13.2,,,,,make flat-timing on top-route-5: slow/func setup +14.2 (was -83.5), shift +141.0; partition-edge hold +4.0 at fast; hold -13.2 on top paths into the color SRAMs (estimate)
+2026-12-23-flat-timing-4,conure_nsu,final,14.2,0,-13.2,,,,,"make flat-timing on top-route-5: slow/func setup +14.2 (was -83.5), shift +141.0; partition-edge hold +4.0 at fast; hold -13.2 on top paths into the color SRAMs (estimate)"
 2026-12-23-cluster-route-5,nsu_cluster,final,11.6,0,2.6,0,0,3859.4,28425,rebuilt from an empty build folder at 8 threads; every figure equals cluster-route-4; SIGNOFF PASS (28 checks) with --record
 2026-12-23-feed-route-5,nsu_feed,final,23.4,0,11.8,0,0,2948.0,20236,rebuilt from an empty build folder at 8 threads; every figure equals feed-route-4; views with the 320 ps input limit; SIGNOFF PASS (28 checks) with --record
 2026-12-23-top-route-6,conure_nsu,final,-12.8,-12.8,6.4,0,0,,,spare flops off the scan chains' ends; 38 ps hold uncertainty at the SRAM clock pins during hold repair; global route 14 extra iterations; 139 Vt swaps; no port register to move; flow report -12.8 ps on scan_in[0] into u_cluster_nw
@@ -52,7 +52,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-23-respin-cluster-2,nsu_cluster,respin,,,,,,,,a second detailed route with the held nets restored stopped on DRT-0218 (guides not connected); change withdrawn
 2026-12-23-respin-cluster-3,nsu_cluster,respin,,,,,,,,every net regular (RESPIN_HOLD=0): 0 routing violations; 97 nets rerouted; signoff run: output setup -0.8 ps to eco_out[0] through the spare BUFx2 beside the pin; stopped there
 2026-12-23-respin-cluster-4,nsu_cluster,respin,,,,,,,,the OA21 drives eco_out[0]: signoff run fails electrical (port_buffers: a port meets logic with no buffer); stopped there
-2026-12-23-respin-cluster-5,nsu_cluster,respin,,,,,,,,a spare BUFx2 beside the OA21 drives eco_out[0]; 4 spare gates (a 1, b 3); SIGNOFF PASS (29 checks: frozen, equiv against the patched RTL synthesized alone); GDS equal to the base on 17 layers below M1
+2026-12-23-respin-cluster-5,nsu_cluster,respin,,,,,,,,"a spare BUFx2 beside the OA21 drives eco_out[0]; 4 spare gates (a 1, b 3); SIGNOFF PASS (29 checks: frozen, equiv against the patched RTL synthesized alone); GDS equal to the base on 17 layers below M1"
 2026-12-24-top-route-7,conure_nsu,final,21.2,0,4.4,0,0,,,scratch top on the flow of c63688e (M8 and M9 straps every 10 um; far leaves split in the tree stage: 3 buffers) over the fifth-pass partitions; global route 12 extra iterations; repair stage found nothing; signoff run --only parasitics slack electrical clocks power ir: slack (42 of 42) clocks ir (1.81% VDD 1.79% VSS at the pads) and power pass; electrical fails on 5 pins in u_color_buffer at SS (341.9 ps against 320); no full run
 2026-12-23-respin-top-1,conure_nsu,respin,,,,,,,,respin ECO on top-eco-6 with the fifth-pass respin cluster: 16 spare gates for change b; every net regular; detailed routing stopped on DRT-1231 (no access point on u_axi_master/u_aw_fifo/store[1][29]/SI)
-2026-12-24-respin-top-2,conure_nsu,respin,,,,,,,,the same with the pin access step ahead of the router: stopped again on DRT-1231 at the same pin, in the router's first optimization pass (about 25 minutes in)
+2026-12-24-respin-top-2,conure_nsu,respin,,,,,,,,"the same with the pin access step ahead of the router: stopped again on DRT-1231 at the same pin, in the router's first optimization pass (about 25 minutes in)"
+2026-12-24-top-eco-7,conure_nsu,eco,15.3,0,4.4,0,0,,,top-route-7 finished again and through the repair stage of ca2970e: 211 Vt swaps; no port register moved; no leaf or port buffer; 3 slew drivers upsized (u_color_buffer/_1001_ BUFx2 to BUFx3: worst load 341.9 to 276.5 ps at SS); 6 nets rerouted; flow figures before the final report
+2026-12-24-top-signoff-6,conure_nsu,final,6.5,0,3.6,0,0,2530.2,17783,signoff run in full with --record on top-eco-7: SIGNOFF PASS (29 checks); setup +6.5 ps func SS; hold +3.6 ps FF; slew 317.3 ps worst (hold2039/Y) against 320; IR 1.81% VDD 1.79% VSS at the pads; power 93.4 mW (estimate); drc lvs equiv gatesim mutants 27/30 18/20 levels pass
+2026-12-24-flat-timing-6,conure_nsu,flat,6.5,0,2.6,,,,,make flat-timing on top-eco-7 and the fifth-pass partitions: setup +6.5 ps func +161.8 ps shift at slow; hold +2.6 ps at fast (SRAM path; estimate); partition edges +3.1 ps hold +21.6 ps setup; PASS
+2026-12-24-respin-top-3,conure_nsu,respin,,,,,,,,respin route on the fifth-pass top's respin edit with the net of store[1][29]/SI routed again: got past that pin and stopped on DRT-1231 at u_quad_collector/g_position[2].result[7]/SI; stopped by hand; the top's respin now routes every signal net but the clocks from its guides
+2026-12-24-rq-reserve-respin-1,nsu_cluster,respin,,,,,,,,make rq-reserve-respin on respin-cluster-5: guard path through spare_rq_oai21x1_2 has 391.6 ps of setup slack at SS; reserves guard 367.1 LSB 369.2 sticky 364.1 ps (at least 90); PASS

@@ -1,21 +1,21 @@
 name,figure,value
 conure_nsu,bench_lanes,16
 conure_nsu,bench_quad_cycles,48.09
-conure_nsu,cell_area_um2,2534.88
+conure_nsu,cell_area_um2,2530.24
 conure_nsu,core_area_um2,72143.7
 conure_nsu,die_area_um2,76288.2
 conure_nsu,excepted_endpoints,1232
 conure_nsu,exceptions,10
-conure_nsu,hold_slack_ns,-0.020149
+conure_nsu,hold_slack_ns,0.003624
 conure_nsu,max_delays_ns,0.9
 conure_nsu,mpixel_per_s,91.5043
 conure_nsu,period_ns,0.909
-conure_nsu,power_mw,93.4079
+conure_nsu,power_mw,93.3845
 conure_nsu,quad_cycles_per_16_lanes,48.09
-conure_nsu,setup_slack_ns,0.013105
+conure_nsu,setup_slack_ns,0.006452
 conure_nsu,synth_cells,12912
 conure_nsu,timed_endpoints,12580
-conure_nsu,wire_length_um,276219
+conure_nsu,wire_length_um,276135
 nsu_cluster,bench_lanes,16
 nsu_cluster,bench_quad_cycles,48.09
 nsu_cluster,cell_area_um2,3824.71

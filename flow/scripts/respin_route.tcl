@@ -75,6 +75,22 @@ if {[env_var_exists_and_non_empty NSU_RESPIN_REROUTE_PINS] && [file exists $::en
   }
   utl::info FLW 996 "respin: $rerouted nets of pins without access in earlier tries routed again"
 }
+# NSU_RESPIN_REROUTE_ALL=1: every signal net but the clock nets loses its wires and
+# is routed again on its guides. On the top, the incremental route stopped on
+# DRT-1231 at a scan flop's SI pin in three tries, each time at another pin
+# (respin-top-1 to -3); the top's own repair stage reroutes nearly every net
+# anyway. The clock nets keep their wires, so that the tree's latencies stay.
+if {[env_var_equals NSU_RESPIN_REROUTE_ALL 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  utl::info FLW 997 "respin: $cleared signal nets routed again from their guides; clock nets keep their wires"
+}
 log_cmd detailed_route {*}$arguments
 
 set violations 0

@@ -11,26 +11,26 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
-**Status: neither stepping is signed off.** Both partitions give SIGNOFF PASS
-on the fifth pass (runs `nsu_cluster` and `nsu_feed` of 2026-12-23, recorded
-in `runs/signoff.csv`), with the same figures as the fourth. The fifth-pass
-top (2026-12-23-top-signoff-5) passes 27 of sign-off's checks, DRC, LVS, clocks (port skew included), equivalence, gate simulation, mutants and the levels check among them, and fails two: hold, by 20.1 ps at FF on one scan path that the repair stage on the routed database disturbed, and IR drop, 3.91% against the top's 2.4% share now that the check is fed at the GPU's pads as the specification asks. Flat timing
-(2026-12-23-flat-timing-5) passes setup in both modes and hold across every
-partition edge, and misses hold by 20.1 ps on the same scan path. The respin's cluster (`signoff/nsu_cluster_respin.toml`) gives SIGNOFF PASS (29 checks, the frozen layout and equivalence with the patched RTL among them), and its GDS equals the base below M1 (`make compare-gds`, cluster); the respin's top ECO (16 spare gates) stops in detailed routing on DRT-1231, a pin without an access point (`u_aw_fifo/store[1][29]/SI`), the same pin that stopped the base top's repair stage twice.
-Each miss stands in `signoff/pending` with its cause.
+**Status: the base stepping is signed off at every level; the respin is
+not.** Both partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster`
+and `nsu_feed` of 2026-12-23), and the top gives SIGNOFF PASS with 29 checks on
+the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
+`runs/signoff.csv`. Flat timing of the routed hierarchy passes
+(2026-12-24-flat-timing-6), and so do the own checks run on these databases
+(layout checks, scan shift of all 13 top chains, pad feed points, rounding
+reserve). These are separate runs on the databases in the build folder, not
+one `make signoff` from a clean checkout; that run, which release 1.0
+needs, has not been made. The respin's cluster gives SIGNOFF PASS and its GDS
+equals the base below M1; the respin's top is being routed again on the
+signed-off base top (every signal net but the clocks from its guides, after
+its incremental route stopped three times on DRT-1231 at scan flops' SI
+pins). `signoff/pending` is empty.
 
-The figures below come from the fifth pass: the RTL of `827ae54`, the
-partitions built with the flow of `4c945ae` and the top with that of
-`186d101` plus its repair stage (`ec81f71` and the fixes after it); the run
-record "Fifth pass" (`runs/2026-12-23-fifth-pass.rst`) has the details. The
-flow of this commit carries two changes to the top that no full run has
-checked yet: M8 and M9 straps every 10 um with each pad over two straps of
-its rail, and far clock leaves split in the tree stage, before hold repair.
-A scratch top built with
-both (2026-12-24-top-route-7, not a full sign-off run) passes sign-off's
-slack (setup +21.2 ps, hold +4.4 ps), clocks, power and IR (1.81% VDD, 1.79%
-VSS, at the pads) checks, and fails electrical on 5 pins in the color buffer
-at SS (341.9 ps against 320); it is the base for the next pass.
+The figures below come from the RTL of `827ae54`, the partitions built with
+the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
+top built with the flow of `c63688e` up to routing and finished through the
+repair stage of `ca2970e` (sixth pass, `runs/2026-12-24-sixth-pass.rst`).
+The flow of this commit builds the same databases.
 
 ## Targets and measured results
 
@@ -42,27 +42,27 @@ path, and every power and IR figure, is an estimate.
 |---|---|---|---|
 | Core clock, cluster | 909 ps, every mode and corner | +11.6 ps setup, +2.6 ps hold (FF), routed and extracted | `signoff run signoff/nsu_cluster.toml`, fifth pass |
 | Core and fabric clocks, feed | 909 ps and 1250 ps | +23.4 ps setup, +11.8 ps hold | `signoff run signoff/nsu_feed.toml`, fifth pass |
-| Top | as above | +13.1 ps setup (func), +164.3 ps (shift); hold -20.1 ps at FF on one scan path | `signoff run signoff/conure_nsu.toml` (2026-12-23-top-signoff-5) |
-| Flat timing, every level in place | as above | setup +13.1 ps (func), +164.3 ps (shift) at slow; hold +5.5 ps across the partition edges at fast, -20.1 ps on the top's scan path | `make flat-timing` (2026-12-23-flat-timing-5) |
+| Top | as above | +6.5 ps setup (func), +161.8 ps (shift); hold +3.6 ps at FF | `signoff run signoff/conure_nsu.toml` (2026-12-24-top-signoff-6) |
+| Flat timing, every level in place | as above | setup +6.5 ps (func), +161.8 ps (shift) at slow; hold +2.6 ps at fast (an SRAM path, estimate), +3.1 ps across the partition edges | `make flat-timing` (2026-12-24-flat-timing-6) |
 | Throughput | at most 50 cycles a quad at 16 lanes | 48.09 cycles a quad (91.5 Mpixel/s a unit) | `signoff` bench, +test=workload |
 | MAC lanes | 16 planned, 8 accepted | 16 | 2026-12-22-cluster-synth |
-| Cells, cluster / feed / top own | 22,000 / 19,000 / 10,000 (estimates) | 24,603 / 17,269 / 12,912 at synthesis; 28,425 / 20,236 / 17,811 routed with scan, repair and spares; 120,590 in all | `signoff` size; `make layout-check-LEVEL` (fifth pass) |
+| Cells, cluster / feed / top own | 22,000 / 19,000 / 10,000 (estimates) | 24,603 / 17,269 / 12,912 at synthesis; 28,425 / 20,236 / 17,783 routed with scan, repair and spares; 120,562 in all | `signoff` size; `make layout-check-LEVEL` (fifth pass; top sixth pass) |
 | Outline | about 1.4:1 | 327.0 x 233.3 um (1.40:1), 76,288 um2; cluster 100.2 x 105.8 um, feed 58.3 x 158.8 um | `flow/floorplan.py --report`, `signoff` goals |
 | Keep-out | about 4% of the die, between the northern clusters | 58.3 x 52.8 um, 4.0%, 12.0 um above the feed | `flow/floorplan.py --report` |
 | Utilization, cluster / feed | 52% / 50% on the routed database, within 1 point | 52.4% / 49.3% | `make layout-check-cluster`, `-feed` (fifth pass) |
 | SLVT share | at most 32% of cells | cluster 22.1%, feed 26.7%; top built from LVT and RVT alone | `make layout-check-LEVEL` (fifth pass) |
-| Spare cells | about 2% of cell area, every cell within 25 um | cluster 1.76%, 20.6 um; feed 1.81%, 21.0 um; top 1.88%, 19.7 um | `make layout-check-LEVEL` (fifth pass) |
-| Delay cells | hold repair only: one load each, off clock and reset trees | 2,665 / 1,782 / 2,065 HB cells; one at the top (hold2502) on the core reset tree | `make layout-check-LEVEL` (fifth pass) |
-| Rounding reserve (respin change a) | 90 ps through the increment at SS | guard 404.0 ps, LSB 426.9 ps, sticky 424.5 ps (routed, extracted) | `make rq-reserve` (fifth pass) |
-| Static IR drop | 0.6% a partition, 2.4% the top | cluster 0.18%, feed 0.32%; top 3.91% (VDD) and 3.59% (VSS) fed at the pads (estimates) | `signoff` ir (fifth pass) |
-| Power at SS | none set | cluster 17.1 mW, feed 12.7 mW, top 93.4 mW with 87.3 mW in the SRAMs (estimates) | `signoff` power (fifth pass) |
-| Scan | full scan, chains in one domain and level | cluster 2 chains, feed 3, top 2 of its own plus 11 through the partitions; shift simulation passes through all 13 | `make scan-sim-LEVEL` (fifth pass) |
+| Spare cells | about 2% of cell area, every cell within 25 um | cluster 1.76%, 20.6 um; feed 1.81%, 21.0 um; top 1.89%, 19.3 um | `make layout-check-LEVEL` (fifth pass; top sixth pass) |
+| Delay cells | hold repair only: one load each, off clock and reset trees | 2,665 / 1,782 / 2,048 HB cells, each one load, none on a clock or reset tree; one at the top (hold2509) hangs on the core reset net and drives only the next scan flop's SI | `make layout-check-LEVEL` (fifth pass; top sixth pass) |
+| Rounding reserve (respin change a) | 90 ps through the increment at SS | base: guard 404.0 ps, LSB 426.9 ps, sticky 424.5 ps; respin, through the spare OAI21: 367.1, 369.2, 364.1 ps (routed, extracted) | `make rq-reserve` (fifth pass), `make rq-reserve-respin` (respin-cluster-5) |
+| Static IR drop | 0.6% a partition, 2.4% the top | cluster 0.18%, feed 0.32%; top 1.81% (VDD) and 1.79% (VSS) fed at the pads (estimates) | `signoff` ir (fifth pass; top 2026-12-24-top-signoff-6) |
+| Power at SS | none set | cluster 17.1 mW, feed 12.7 mW, top 93.4 mW with the SRAMs' 87.3 mW of the fifth pass (estimates) | `signoff` power (fifth pass; top 2026-12-24-top-signoff-6) |
+| Scan | full scan, chains in one domain and level | cluster 2 chains, feed 3, top 2 of its own plus 11 through the partitions; shift simulation passes through all 13 | `make scan-sim-LEVEL` (fifth pass; top sixth pass) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff` coverage |
-| Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20; cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass) |
-| Top global route | no extra iterations | 14 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | fifth pass |
+| Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 (sixth pass); cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass; top sixth pass) |
+| Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
 | Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3 (`runs/respin_spares.rst`); top: change (b) 16 in its unfinished ECO | `make respin-cluster`, `respin-top`, `respin-spares` |
 | Respin layers | only M1 and above change | cluster: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1; the merged top not compared yet | `signoff run signoff/nsu_cluster_respin.toml`; `make compare-gds` |
-| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster and feed PASS, top fails hold and IR; respin: cluster PASS, top not run | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS, top not run | `runs/signoff.csv`; `signoff/pending` is empty |
 
 ## RTL freeze
 
@@ -83,20 +83,20 @@ Closed:
   survivors that no port shows are argued in the review table.
 - Both partitions: SIGNOFF PASS with `--record` on the fifth pass
   (`runs/signoff.csv`).
-- The top: 27 of sign-off's checks pass on the fifth pass, DRC, LVS,
-  clocks with port skew, equivalence, gate simulation, mutants, shift-mode
-  timing and the levels check among them.
-- Flat timing: setup in both modes at both corners, and hold across every
-  partition edge (+5.5 ps at fast); the 83.5 ps miss of the fourth pass is
-  gone with the views' input slew limit, and the color SRAMs' hold with the
-  larger hold uncertainty at their clock pins during repair.
+- The top: SIGNOFF PASS with `--record` on the sixth pass
+  (2026-12-24-top-signoff-6, 29 checks): hold, the IR drop at the pads
+  and the color buffer's data slew closed by the M8/M9 grid at a 10 um pitch,
+  leaf splitting in the tree stage and the repair stage's driver upsizing.
+- Flat timing: setup and hold in both modes at both corners
+  (2026-12-24-flat-timing-6).
 - The respin's cluster: SIGNOFF PASS (`signoff/nsu_cluster_respin.toml`,
   frozen placement, clock tree, base layers, pins and outline; equivalence
   with the patched RTL synthesized alone), 4 spare gates (change a: 1,
   change b: 3), GDS equal to the base below M1.
 - Own checks, each seen to fail on a bad input: four-state reset simulation
   (`make xprop`), layout checks (`make layout-check-LEVEL`; cluster and feed
-  PASS on the fifth pass), rounding reserve (`make rq-reserve`, fifth pass),
+  PASS on the fifth pass, the top on the sixth), rounding reserve
+  (`make rq-reserve`, fifth pass; `make rq-reserve-respin`),
   scan shift simulation (`make scan-sim-LEVEL`, all three on the fifth
   pass), the GDS comparison below M1 (`scripts/compare_gds.py`), the respin
   design descriptions (`scripts/gen_respin_designs.py --check`). CI runs their
@@ -109,38 +109,26 @@ Closed:
 
 Open:
 
-- The top's IR drop: 3.91% (VDD) and 3.59% (VSS) against its 2.4% share,
-  fed at the GPU's pads (30 a rail, `signoff/conure_nsu.pads.toml`). Before
-  this pass the top's configuration named no pads, and the check fed every
-  M9 strap (1.85% on the fourth pass). The flow now lays the M8 and M9 straps
-  every 10 um, so that each pad covers two straps of its rail; a scratch top
-  with that grid drops 1.81% (2026-12-24-top-route-7, partial run), but has
-  no full sign-off run and misses the slew limit on 5 color-buffer pins.
-- The top's hold: -20.1 ps at FF on one scan path into
-  `u_axi_master/awaddr[29]`, from a clock leaf that the repair stage split on
-  the routed database (the split cured 90.6 ps of clock slew at TT). The
-  flow now splits such leaves in the tree stage, before hold repair; the
-  scratch top built so has +4.4 ps of hold.
-- The top's layout check: one delay cell (hold2502) on the core reset tree,
-  behind `u_reset_ctrl/u_xcore_sync`, where hold repair put it on a
-  synchronous reset path.
-- The top's global route still needs 14 extra iterations: over the feed the
-  top has M6 alone for horizontal wires, and the router gives each gcell
-  there 3 tracks; the broadcast buses cross there
-  (`runs/conure_nsu_congestion.png`). The cause of the low capacity is not
-  found.
-- Hold margins stay thin: the cluster +2.6 ps at FF alone, +5.5 ps at the
-  partition edges in flat timing.
+- One `make signoff` from a clean checkout with both steppings, which
+  release 1.0 needs: the levels were signed off in separate runs on the
+  databases in the build folder.
+- Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
+  timing (an SRAM path, an estimate); the cluster +2.6 ps alone. Setup at the
+  top is +6.5 ps after the repair stage's upsizing (+21.2 ps before it).
+- The top's global route still needs 12 extra iterations. The overflow lies
+  in horizontal bands across the feed (`runs/conure_nsu_congestion.png`),
+  where the top routes horizontally on M6 alone; the wires there cross
+  between the two channels beside the feed. The nets have not been read and
+  the cause is not fixed.
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
-- The respin's top: its ECO (`make respin-top`, 16 spare gates for change b)
-  stops in detailed routing on DRT-1231 at `u_aw_fifo/store[1][29]/SI` in
-  both tries (2026-12-23-respin-top-1, 2026-12-24-respin-top-2), with and
-  without the pin access step ahead of the router; its sign-off, the merged top's GDS comparison,
-  its rounding-reserve figure on the new increment path, the respin's
-  hand-off views and release 1.0 are not done. Release 1.0 needs SIGNOFF
-  PASS at every level of both steppings, and the base top does not have it.
+- The respin's top: its incremental route stopped on DRT-1231 at scan
+  flops' SI pins three times, at a new pin each time (2026-12-23-respin-top-1
+  to 2026-12-24-respin-top-3); it is now routed again from its guides on the
+  signed-off base top. Its sign-off, the merged top's GDS comparison, the
+  spares table for the top, the respin's hand-off views and release 1.0 are
+  not done.
 
 ## Layout of the repository
 
