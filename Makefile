@@ -146,14 +146,26 @@ flow-all:
 	$(MAKE) top-eco
 	$(PYTHON) scripts/keep_mtimes.py record
 
-# both steppings: the respin's cluster before its top, whose levels check reads it
+# both steppings, each level's run a target of its own so that make -j runs them
+# side by side; a top runs after the partitions whose reports its levels check
+# reads. Each run's exit status is kept, so that one failure stops no other run,
+# and signoff-levels fails if any failed.
 SIGNOFF_CONFIGS := nsu_cluster nsu_feed conure_nsu nsu_cluster_respin conure_nsu_respin
-signoff-levels:
+.PHONY: signoff-levels $(addprefix signoff-level-,$(SIGNOFF_CONFIGS))
+signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_CONFIGS))
 	status=0; \
 	for level in $(SIGNOFF_CONFIGS); do \
-	  $(SIGNOFF) run signoff/$$level.toml || status=1; \
+	  code=$$(cat build/signoff-status/$$level 2>/dev/null || echo missing); \
+	  echo "signoff $$level: exit $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status
+$(addprefix signoff-level-,$(SIGNOFF_CONFIGS)): signoff-level-%: | build
+	mkdir -p build/signoff-status
+	rm -f build/signoff-status/$*
+	$(SIGNOFF) run signoff/$*.toml; echo $$? > build/signoff-status/$*
+signoff-level-conure_nsu: | signoff-level-nsu_cluster signoff-level-nsu_feed
+signoff-level-conure_nsu_respin: | signoff-level-nsu_cluster_respin signoff-level-nsu_feed
 
 # the committed pad feed points of the top's IR check against its routed database
 .PHONY: pad-sources-check

@@ -25,7 +25,7 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
  the four view terms.
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -1353,6 +1353,10 @@
+@@ -1353,6 +1353,14 @@
     * - +test=workload
       - Sustained tiles with a network change on every tile, the figures
         ``quad_cycles`` and ``lanes``, and the activity for power
@@ -33,6 +33,10 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
 +     - Generated tiles with one clamp in the first quad, one in the last
 +       quad, none, a parser error and none, which take the two color buffers
 +       in turn
++   * - +test=model
++     - In the respin, also the cases of +test=halves and +test=saturation, each
++       from reset: sign-off's bench of the top takes at most twelve runs, and
++       the base stepping's twelve leave no room for the two directed ones
     * - +test=weights
       - Set swaps between tiles of the same network index, unloaded networks,
         a configuration that waits for a running tile
@@ -256,7 +260,7 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
      if (over_q5) begin
 --- a/tb/conure_nsu_tb.sv
 +++ b/tb/conure_nsu_tb.sv
-@@ -1459,9 +1459,9 @@
+@@ -1459,9 +1459,11 @@
    endtask
  
    task automatic test_model();
@@ -266,10 +270,12 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
 +    run_case("workload", "w_respin");
 +    run_case("rounding", "w_respin");
 +    run_case("errors", "w_respin");
++    run_case("halves", "w_respin");
++    run_case("saturation", "w_respin");
    endtask
  
    task automatic test_random();
-@@ -1516,6 +1516,7 @@
+@@ -1516,6 +1518,7 @@
      case (test_name)
        "workload": test_workload();
        "weights": test_weights();

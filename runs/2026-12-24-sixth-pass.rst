@@ -104,12 +104,18 @@ Congestion
 
 Still open. ``runs/conure_nsu_congestion.png`` is redrawn from this top's
 ``congestion-5.rpt``: 1,953 overflowing gcells, all horizontal, in bands
-across the feed. The clusters' pins all face the central channel (north or
-south edges, x = 30 to 100 um on the western clusters and 210 to 280 um on the
-eastern ones), and the feed's pins lie on its east and west edges between
-y = 90 and 160 um; the bands at about y = 72 and 143 um are therefore wires
-that cross the feed between the two channels beside it, not wires into it.
-Which nets they are has not been read yet.
+across the feed at about y = 64 to 76 and 133 to 158 um. Each gcell is
+0.57 um tall, which holds 4.45 M6 tracks; after the M6 straps and the 10%
+adjustment its capacity is 3, and the overflowing ones carry 4. The report
+names the nets in each: the most frequent (about 100 gcells each, the feed's
+width) are the broadcast buses ``gf_data[*]`` and ``wb_col[*]``, nets of
+``u_distribution`` and ``u_quad_collector``, and their repeaters. The
+clusters' pins all face the central channel and the feed's pins lie on its
+east and west edges, so these are wires between the top's own logic on one
+side of the feed and clusters or logic on the other, which over the feed have
+only M6 for horizontal routing. Fixes at the cause, none tried yet: keep the
+broadcast registers on both sides of the feed (one copy a side), or let the
+top route signals on M8 over the partitions.
 
 Respin top
 ----------

@@ -26,6 +26,9 @@ OUT = pathlib.Path("designs/respin")
 COPIED = ("rtl/", "tb/", "model/", "tests/cases", "tests/unit/")
 PATCHED_DOCS = ("doc/interface.rst", "doc/specification.rst")
 RESPIN_RUNS = ["+test=halves", "+test=saturation"]
+# the top's bench already has twelve runs, the most that sign-off takes: there the
+# two directed cases run inside +test=model (eco/b_saturation_flag.patch)
+RESPIN_RUNS_BY_LEVEL = {"conure_nsu": []}
 
 
 def moved(path):
@@ -36,13 +39,13 @@ def moved(path):
     return path
 
 
-def respin(description):
+def respin(description, level):
     out = json.loads(json.dumps(description))
     out["files"] = [moved(p) for p in out["files"]]
     bench = out["bench"]
     bench["files"] = [moved(p) for p in bench["files"]]
     bench["data"] = [moved(p) for p in bench.get("data", [])]
-    for run in RESPIN_RUNS:
+    for run in RESPIN_RUNS_BY_LEVEL.get(level, RESPIN_RUNS):
         if run not in bench["plusargs"]:
             bench["plusargs"].append(run)
     out["spec"] = moved(out["spec"])
@@ -57,7 +60,7 @@ def main():
     args = parser.parse_args()
     status = 0
     for level, base in LEVELS.items():
-        body = json.dumps(respin(json.loads(base.read_text())), indent=2) + "\n"
+        body = json.dumps(respin(json.loads(base.read_text()), level), indent=2) + "\n"
         target = args.out / f"{level}.json"
         if args.check:
             if not target.exists() or target.read_text() != body:

@@ -78,9 +78,7 @@
       "+test=model",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=stalls +seed=3",
-      "+test=halves",
-      "+test=saturation"
+      "+test=stalls +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

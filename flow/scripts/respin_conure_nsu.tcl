@@ -33,7 +33,40 @@ foreach name {nw ne sw se} {
   }
   lappend saturate $net
 }
-lassign $saturate nw ne sw se
+# Repeaters. The clusters' pins face the central channel, 100 to 250 um from the
+# color buffer in the east region. Built as one OR tree between the clusters, the
+# flag's path left the NW cluster's eco_out[0] driving 44.7 fF and reached the
+# flag flop 145.2 ps late at SS, and the tree's gate beside the buffer select
+# drew a 24 fF stub from quad_sel's register that put its SRAM address paths
+# 130 ps late (first sign-off run of this respin). Each cluster's signal
+# therefore runs to the quad_sel register through spare buffers taken about
+# every NSU_RESPIN_REPEAT_UM (60) along the straight line, and the OR tree and
+# the flags are built beside that register.
+proc respin::repeat {net target name} {
+  set block [ord::get_db_block]
+  set step [expr {(([info exists ::env(NSU_RESPIN_REPEAT_UM)] ? $::env(NSU_RESPIN_REPEAT_UM) : 60.0)) * [$block getDbUnitsPerMicron]}]
+  lassign [respin::centre [list $net]] x0 y0
+  lassign $target x1 y1
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(floor($distance / $step))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set fraction [expr {double($index) / ($count + 1)}]
+    set point [list [expr {int($x0 + ($x1 - $x0) * $fraction)}] [expr {int($y0 + ($y1 - $y0) * $fraction)}]]
+    set inst [respin::take BUFx2 $point]
+    respin::connect [$inst findITerm A] $net
+    set net [odb::dbNet_create $block ${name}_$index]
+    respin::connect [$inst findITerm Y] $net
+    respin::mark $inst Y $net
+  }
+  utl::info FLW 988 "respin: $name: $count spare buffers over [format %.0f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um"
+  return $net
+}
+set target [respin::location [respin::instance {^u_color_buffer/quad_sel\$}]]
+set repeated {}
+foreach name {nw ne sw se} net $saturate {
+  lappend repeated [respin::repeat $net $target respin_saturate_${name}_rep]
+}
+lassign $repeated nw ne sw se
 set north_n [respin::gate NOR2x1 [list A $nw B $ne] respin_saturate_north_n]
 set south_n [respin::gate NOR2x1 [list A $sw B $se] respin_saturate_south_n]
 set any [respin::gate NAND2x1 [list A $north_n B $south_n] respin_saturate]
