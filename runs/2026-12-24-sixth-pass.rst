@@ -125,7 +125,41 @@ The respin route on the fifth-pass top's edit, with the net of
 and stopped on DRT-1231 at ``u_quad_collector/g_position[2].result[7]/SI``
 (respin-top-3). The respin's routing now retries pins that stop a try (up
 to three tries), and on the top routes every signal net but the clock nets
-again from its guides (``RESPIN_REROUTE_ALL_conure_nsu``).
+again from its guides (``RESPIN_REROUTE_ALL_conure_nsu``); on the sixth-pass
+top that routed with no violation, placement, masters and pins unchanged.
+
+Its sign-off runs, each stopped once the timing checks had answered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ECO
+     - Sign-off
+     - Diagnosis, and the fix in the next run
+   * - respin-top-4
+     - 16 spare gates; the OR of the clusters' flags built between the
+       clusters
+     - setup -145.2 ps, u_cluster_nw/eco_out[0] to the flag flop; -130.1 ps on
+       u_color_0's address; 17 spare inputs over the slew limit; bench 14 runs
+       (at most 12)
+     - eco_out[0] drove 44.7 fF over 245 um; the tree's gate beside the
+       buffer select drew a 24 fF stub from quad_sel's register. Each cluster's
+       signal runs to the quad_sel register through spare buffers every 60 um,
+       and the tree is built there; the halves and saturation cases run inside
+       +test=model
+   * - respin-top-5
+     - 24 spare gates (8 repeaters)
+     - setup -197.7 ps on 2 endpoints (u_cluster_sw/eco_out[0] to the flag
+       flop); SRAM address paths met; 3 spare NOR2 inputs up to 366 ps
+     - 538 ps out of the cluster, 310 ps in the repeaters, then an INVx1 on
+       28.6 fF (158 ps) and a NOR2 30 to 35 um from its flop (148 ps). The
+       NAND2 and INVx1 become one OA21 (A1 = A2 = north_n, B = south_n), and
+       each flag's NOR2 is taken beside its flop, which is taken first
+   * - respin-top-6
+     - 23 spare gates
+     - see below
+     -
 
 Rounding reserve of the respin
 ------------------------------

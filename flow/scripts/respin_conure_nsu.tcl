@@ -69,8 +69,10 @@ foreach name {nw ne sw se} net $saturate {
 lassign $repeated nw ne sw se
 set north_n [respin::gate NOR2x1 [list A $nw B $ne] respin_saturate_north_n]
 set south_n [respin::gate NOR2x1 [list A $sw B $se] respin_saturate_south_n]
-set any [respin::gate NAND2x1 [list A $north_n B $south_n] respin_saturate]
-set any_n [respin::gate INVx1 [list A $any] respin_saturate_n]
+# any_n = north_n AND south_n, in one OA21 with both A inputs on north_n: the NAND2
+# and INVx1 that it replaces left 28.6 fF on the INVx1 and the flag's path 197.7 ps
+# late at SS (second sign-off run of this respin)
+set any_n [respin::gate OA21x2 [list A1 $north_n A2 $north_n B $south_n] respin_saturate_n]
 
 # buffer selects and clears
 set quad_one_n [respin::register {^u_color_buffer/quad_sel\$} inverted]
@@ -89,10 +91,14 @@ foreach buffer {0 1} {
 
 # flags
 set flags {}
+# The flag flop is taken first, beside the buffer select's copy and the clear, and
+# the NOR2 that sets it beside the flop: placed between the tree and the select,
+# the NOR2s sat 30 to 35 um from their flops with slews up to 366 ps at SS.
 foreach buffer {0 1} here_n [list $quad_one $quad_one_n] {
-  set here [respin::gate NOR2x1 [list A $any_n B $here_n] respin_saturate_$buffer]
   set flag_d [odb::dbNet_create $block respin_flag_${buffer}_d]
-  set flag [respin::flop $flag_d [list $here [lindex $clear_n $buffer]]]
+  set flag [respin::flop $flag_d [list $here_n [lindex $clear_n $buffer]]]
+  set flop_at [respin::location [lindex [$flag_d getITerms] 0]]
+  set here [respin::gate NOR2x1 [list A $any_n B $here_n] respin_saturate_$buffer {} $flop_at]
   respin::gate OAI21x1 [list A1 $flag A2 $here B [lindex $clear_n $buffer]] respin_flag_${buffer}_d [$flag_d getITerms]
   lappend flags $flag
 }

@@ -270,13 +270,18 @@ proc respin::mark {inst pin net} {
 # A spare gate takes the inputs (pin net ...), drives the output net (made here
 # unless it exists) and takes over the loads. It is the free spare nearest to its
 # loads, or to its inputs' drivers while the loads are not known yet.
-proc respin::gate {cell inputs output {loads {}}} {
+# A point given as near_point takes the place of both.
+proc respin::gate {cell inputs output {loads {}} {near_point {}}} {
   set block [ord::get_db_block]
   set nets {}
   foreach {pin net} $inputs {
     lappend nets $net
   }
-  set near [expr {[llength $loads] ? [respin::centre {} $loads] : [respin::centre $nets]}]
+  if {[llength $near_point]} {
+    set near $near_point
+  } else {
+    set near [expr {[llength $loads] ? [respin::centre {} $loads] : [respin::centre $nets]}]
+  }
   set inst [respin::take $cell $near]
   foreach {pin net} $inputs {
     set iterm [$inst findITerm $pin]

@@ -20,11 +20,15 @@ the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
 (layout checks, scan shift of all 13 top chains, pad feed points, rounding
 reserve). These are separate runs on the databases in the build folder, not
 one `make signoff` from a clean checkout; that run, which release 1.0
-needs, has not been made. The respin's cluster gives SIGNOFF PASS and its GDS
-equals the base below M1; the respin's top is being routed again on the
-signed-off base top (every signal net but the clocks from its guides, after
-its incremental route stopped three times on DRT-1231 at scan flops' SI
-pins). `signoff/pending` is empty.
+needs, has not been made. The respin's cluster gives SIGNOFF PASS (again on this commit's patches,
+recorded) and its GDS equals the base below M1. The respin's top routes clean
+on the signed-off base top (23 to 24 spare gates for change b, every signal
+net but the clocks routed again from its guides), keeps placement, clock tree,
+pins and the layers below M1 (sign-off's frozen check; GDS comparison of the
+merged top), and is proved equivalent to the patched RTL; its last full
+sign-off answer missed setup by 197.7 ps on the saturation flag's path from
+the clusters to the color buffer (2026-12-24-respin-top-5), and a third
+placement of that logic is being routed. `signoff/pending` is empty.
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
@@ -60,9 +64,9 @@ path, and every power and IR figure, is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 (sixth pass); cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass; top sixth pass) |
 | Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
-| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3 (`runs/respin_spares.rst`); top: change (b) 16 in its unfinished ECO | `make respin-cluster`, `respin-top`, `respin-spares` |
-| Respin layers | only M1 and above change | cluster: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1; the merged top not compared yet | `signoff run signoff/nsu_cluster_respin.toml`; `make compare-gds` |
-| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS, top not run | `runs/signoff.csv`; `signoff/pending` is empty |
+| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 24 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-5) | `make respin-cluster`, `respin-top`, `respin-spares` |
+| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 35 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-5); `make compare-gds` (respin-top-5) |
+| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top: setup -197.7 ps on the flag path in its last answered run | `runs/signoff.csv`; `signoff/pending` is empty |
 
 ## RTL freeze
 
@@ -102,10 +106,13 @@ Closed:
   design descriptions (`scripts/gen_respin_designs.py --check`). CI runs their
   self-tests.
 - The respin's RTL patches with their directed runs (`make respin-bench`, 14
-  runs pass on the fifth pass's copy).
-- `make handoff` builds the hand-off views; the base partitions' views were
-  built from the fifth pass (GDS, LEF, Liberty SS/TT/FF, netlist, SPEF
-  SS/TT/FF, SDC func/shift).
+  runs pass; in the top's sign-off bench, which takes at most twelve runs,
+  the halves and saturation cases run inside `+test=model`).
+- `make handoff` builds the hand-off views (GDS, LEF, Liberty SS/TT/FF, each
+  corner in a session of its own, netlist, SPEF SS/TT/FF, SDC func/shift):
+  built for the base stepping's three levels (partitions of the fifth pass,
+  top of the sixth) and the respin's cluster and feed; the respin top's are
+  not built.
 
 Open:
 
@@ -123,12 +130,20 @@ Open:
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
-- The respin's top: its incremental route stopped on DRT-1231 at scan
-  flops' SI pins three times, at a new pin each time (2026-12-23-respin-top-1
-  to 2026-12-24-respin-top-3); it is now routed again from its guides on the
-  signed-off base top. Its sign-off, the merged top's GDS comparison, the
-  spares table for the top, the respin's hand-off views and release 1.0 are
-  not done.
+- The respin's top is not signed off. Its incremental route stopped on
+  DRT-1231 at scan flops' SI pins three times, at a new pin each time
+  (2026-12-23-respin-top-1 to 2026-12-24-respin-top-3); routed again from its
+  guides it is clean. Its sign-off runs then missed setup on change (b)'s
+  flag path, which crosses from the clusters' pins to the color buffer in
+  spare gates of drive 1 and 2: -145.2 ps (respin-top-4), -197.7 ps after
+  repeaters (respin-top-5; the path spends 538 ps inside the cluster, 310 ps
+  in eight repeaters and 306 ps in an INVx1 and a NOR2 on long wires).
+  A third placement of that logic (OA21 for the NAND2 and INVx1, each flag's
+  NOR2 beside its flop) is respin-top-6. If the path still misses, the fix
+  is a pipeline register on the combined flag in the patched RTL (one spare
+  flop; the flag is read when the buffer is flushed, long after the tile's
+  last quad), with the bench's saturation case in the last quad to show it.
+  The respin top's hand-off views and release 1.0 are not done.
 
 ## Layout of the repository
 
