@@ -158,8 +158,15 @@ Its sign-off runs, each stopped once the timing checks had answered:
        each flag's NOR2 is taken beside its flop, which is taken first
    * - respin-top-6
      - 23 spare gates
-     - see below
-     -
+     - setup -84.9 ps on 2 endpoints (u_cluster_sw/eco_out[0] to the flag
+       flop); electrical passes
+     - the path: 742 ps at the cluster's pin, 334 ps in four repeaters over
+       252 um, 297 ps in NOR2, OA21 (23.6 fF to both flags' NOR2s), NOR2 and
+       OAI21. Not fixed here: the path has no room for a fourth placement's
+       gain; the next step is a pipeline register on the combined flag in the
+       patched RTL (one spare flop beside the OR tree), whose effect on the
+       record (the flag is read when the buffer is flushed) the bench's
+       saturation case with a clamp in the last quad must show
 
 Rounding reserve of the respin
 ------------------------------

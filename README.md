@@ -26,9 +26,10 @@ on the signed-off base top (23 to 24 spare gates for change b, every signal
 net but the clocks routed again from its guides), keeps placement, clock tree,
 pins and the layers below M1 (sign-off's frozen check; GDS comparison of the
 merged top), and is proved equivalent to the patched RTL; its last full
-sign-off answer missed setup by 197.7 ps on the saturation flag's path from
-the clusters to the color buffer (2026-12-24-respin-top-5), and a third
-placement of that logic is being routed. `signoff/pending` is empty.
+sign-off answer missed setup by 84.9 ps on two endpoints of the saturation
+flag's path from the clusters to the color buffer (2026-12-24-respin-top-6,
+after -145.2 and -197.7 ps in two earlier placements of that logic); it stands
+in `signoff/pending`, the only row there.
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
@@ -64,9 +65,9 @@ path, and every power and IR figure, is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 (sixth pass); cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass; top sixth pass) |
 | Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
-| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 24 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-5) | `make respin-cluster`, `respin-top`, `respin-spares` |
-| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 35 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-5); `make compare-gds` (respin-top-5) |
-| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top: setup -197.7 ps on the flag path in its last answered run | `runs/signoff.csv`; `signoff/pending` is empty |
+| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 23 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-6) | `make respin-cluster`, `respin-top`, `respin-spares` |
+| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 35 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-5); `make compare-gds` (respin-top-6) |
+| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top: setup -84.9 ps on the flag path (respin-top-6) | `runs/signoff.csv`; `signoff/pending` |
 
 ## RTL freeze
 
@@ -138,11 +139,11 @@ Open:
   spare gates of drive 1 and 2: -145.2 ps (respin-top-4), -197.7 ps after
   repeaters (respin-top-5; the path spends 538 ps inside the cluster, 310 ps
   in eight repeaters and 306 ps in an INVx1 and a NOR2 on long wires).
-  A third placement of that logic (OA21 for the NAND2 and INVx1, each flag's
-  NOR2 beside its flop) is respin-top-6. If the path still misses, the fix
-  is a pipeline register on the combined flag in the patched RTL (one spare
-  flop; the flag is read when the buffer is flushed, long after the tile's
-  last quad), with the bench's saturation case in the last quad to show it.
+  A third placement (OA21 for the NAND2 and INVx1, each flag's NOR2 beside
+  its flop) left -84.9 ps on two endpoints (respin-top-6). The fix left is a
+  pipeline register on the combined flag in the patched RTL (one spare flop;
+  the flag is read when the buffer is flushed, long after the tile's last
+  quad), with the bench's saturation case in the last quad to show it.
   The respin top's hand-off views and release 1.0 are not done.
 
 ## Layout of the repository
