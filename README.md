@@ -66,7 +66,7 @@ path, and every power and IR figure, is an estimate.
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 (sixth pass); cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass; top sixth pass) |
 | Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
 | Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 23 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-6) | `make respin-cluster`, `respin-top`, `respin-spares` |
-| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 35 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-5); `make compare-gds` (respin-top-6) |
+| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 18 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-6); `make compare-gds` (respin-top-6) |
 | Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top: setup -84.9 ps on the flag path (respin-top-6) | `runs/signoff.csv`; `signoff/pending` |
 
 ## RTL freeze
