@@ -166,7 +166,10 @@ Its sign-off runs, each stopped once the timing checks had answered:
        gain; the next step is a pipeline register on the combined flag in the
        patched RTL (one spare flop beside the OR tree), whose effect on the
        record (the flag is read when the buffer is flushed) the bench's
-       saturation case with a clamp in the last quad must show
+       saturation case with a clamp in the last quad must show. The full
+       run without --record passes 29 checks (DRC, LVS, frozen, equiv,
+       gatesim, mutants, IR 1.81%, levels); hold at FF +1.2 ps; record
+       fails, as no run of this configuration is recorded
 
 Rounding reserve of the respin
 ------------------------------

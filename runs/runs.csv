@@ -63,4 +63,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-rq-reserve-respin-1,nsu_cluster,respin,,,,,,,,make rq-reserve-respin on respin-cluster-5: guard path through spare_rq_oai21x1_2 has 391.6 ps of setup slack at SS; reserves guard 367.1 LSB 369.2 sticky 364.1 ps (at least 90); PASS
 2026-12-24-respin-top-4,conure_nsu,respin,-145.2,,,,0,,,respin ECO on top-eco-7: 16 spare gates (change b); every signal net but the clocks routed again from its guides: 0 violations; placement masters and pins unchanged; signoff run stopped after ir: frozen equiv gatesim clocks ir pass; slack -145.2 ps (u_cluster_nw/eco_out[0] to the flag flop) and -130.1 ps (u_color_0 address after a 24 fF stub on quad_sel); electrical 17 spare input pins over 320 ps; design: bench 14 runs (at most 12)
 2026-12-24-respin-top-5,conure_nsu,respin,-197.7,,,,0,,,cluster flags repeated to the quad_sel register through 8 spare BUFx2 (4 from NW and from SW); 24 spare gates; routed from guides with 0 violations; signoff run stopped after macros: frozen equiv design bench coverage clocks power routing pass; slack -197.7 ps from u_cluster_sw/eco_out[0] (538 ps out of the cluster; 310 ps in the repeaters; 158 ps in an INVx1 driving 28.6 fF and 148 ps in the NOR2 after it) with 2 endpoints missing; electrical 3 spare NOR2 inputs up to 366 ps; the SRAM address paths met
-2026-12-24-respin-top-6,conure_nsu,respin,-84.9,,1.2,,0,,,flag tree with one OA21 (A1 = A2 = north_n) for the NAND2 and INVx1; each flag's NOR2 taken beside its flop; 23 spare gates; routed from guides with 0 violations; placement masters and pins unchanged; compare-gds of the merged top PASS; signoff run --only parasitics slack electrical: electrical passes; setup -84.9 ps on 2 endpoints (u_cluster_sw/eco_out[0] at 742 ps; 334 ps in 4 repeaters; 297 ps in NOR2 OA21 NOR2 OAI21)
+2026-12-24-respin-top-6,conure_nsu,respin,-84.9,,1.2,,0,,,flag tree with one OA21 (A1 = A2 = north_n) for the NAND2 and INVx1; each flag's NOR2 taken beside its flop; 23 spare gates; routed from guides with 0 violations; placement masters and pins unchanged; compare-gds of the merged top PASS; signoff run --only parasitics slack electrical: electrical passes; setup -84.9 ps on 2 endpoints (u_cluster_sw/eco_out[0] at 742 ps; 334 ps in 4 repeaters; 297 ps in NOR2 OA21 NOR2 OAI21); full signoff run (no --record): 29 checks pass (frozen equiv drc lvs gatesim mutants levels ir 1.81% power 93.4 mW electrical); slack open on the pending row; hold +1.2 ps at FF; record fails for want of a recorded row (a failing run was not recorded)

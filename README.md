@@ -25,11 +25,14 @@ recorded) and its GDS equals the base below M1. The respin's top routes clean
 on the signed-off base top (23 to 24 spare gates for change b, every signal
 net but the clocks routed again from its guides), keeps placement, clock tree,
 pins and the layers below M1 (sign-off's frozen check; GDS comparison of the
-merged top), and is proved equivalent to the patched RTL; its last full
-sign-off answer missed setup by 84.9 ps on two endpoints of the saturation
-flag's path from the clusters to the color buffer (2026-12-24-respin-top-6,
-after -145.2 and -197.7 ps in two earlier placements of that logic); it stands
-in `signoff/pending`, the only row there.
+merged top), and is proved equivalent to the patched RTL; its last
+full sign-off run (2026-12-24-respin-top-6, without `--record`) passes 29
+checks, DRC, LVS, frozen, equivalence, gate simulation, mutants, IR (1.81%)
+and the levels check among them, and misses setup by 84.9 ps on two
+endpoints of the saturation flag's path from the clusters to the color buffer
+(after -145.2 and -197.7 ps in two earlier placements of that logic); that
+miss stands in `signoff/pending`, the only row there, and hold at FF is
++1.2 ps. Its `record` check fails until a run is recorded.
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
