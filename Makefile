@@ -160,12 +160,22 @@ signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_CONFIGS))
 	  [ "$$code" = 0 ] || status=1; \
 	done; \
 	exit $$status
+SIGNOFF_JOBS ?= 4
 $(addprefix signoff-level-,$(SIGNOFF_CONFIGS)): signoff-level-%: | build
 	mkdir -p build/signoff-status
 	rm -f build/signoff-status/$*
-	$(SIGNOFF) run signoff/$*.toml; echo $$? > build/signoff-status/$*
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml; echo $$? > build/signoff-status/$*
 signoff-level-conure_nsu: | signoff-level-nsu_cluster signoff-level-nsu_feed
 signoff-level-conure_nsu_respin: | signoff-level-nsu_cluster_respin signoff-level-nsu_feed
+
+# In make signoff the respin stepping is built (respin-stepping) while the base
+# stepping's sign-off runs and own checks go on; alone, the respin's runs and
+# checks take the respin databases as they are.
+SIGNOFF_RESPIN_DEP ?=
+.PHONY: respin-stepping
+respin-stepping:
+	$(MAKE) respin-all
+signoff-level-nsu_cluster_respin signoff-level-conure_nsu_respin respin-spares compare-gds rq-reserve-respin: | $(SIGNOFF_RESPIN_DEP)
 
 # the committed pad feed points of the top's IR check against its routed database
 .PHONY: pad-sources-check
@@ -197,9 +207,8 @@ compare-gds:
 	exit $$status
 
 signoff: flow-all
-	$(MAKE) respin-all
 	status=0; \
-	$(MAKE) -k signoff-levels own-checks respin-checks || status=1; \
+	$(MAKE) -k signoff-levels own-checks respin-checks SIGNOFF_RESPIN_DEP=respin-stepping || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

@@ -180,22 +180,25 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
    input  logic         flush_read,
    input  logic [7:0]   flush_addr,
    output logic [127:0] flush_data,
-@@ -61,6 +66,8 @@
+@@ -61,6 +66,9 @@
    logic [7:0]  quad_count;
    logic [15:0] tile_sequence;
    logic [1:0]  descriptor_clk;
++  logic [3:0]  saturate_q;
 +  logic        saturate_any;
 +  logic [1:0]  saturated;
  
    logic [110:0] flush_descriptor;
  
-@@ -130,8 +137,21 @@
+@@ -130,8 +138,31 @@
      always_ff @(posedge descriptor_clk[b]) begin
        descriptor <= {tile_sequence, td_error, td_net, td_tile_y, td_tile_x, td_stat_addr, td_out_addr};
      end
 +
-+    // A tile's clamps come a few cycles ahead of its quads. quad_sel moves only
-+    // when the tile's last quad is written, so it still names the tile's buffer.
++    // A layer-2 result reaches this buffer at least four cycles after its clamp
++    // (result, px_load_q, px_valid, the collector's arrived), so a tile's clamps,
++    // three cycles ahead after saturate_q, come before its last quad. quad_sel
++    // moves only when that quad is written, so it still names the tile's buffer.
 +    // The clear is the descriptor clock gate's enable, reset included.
 +    always_ff @(posedge core_clk) begin
 +      if (!rst_core_n || (td_valid && descriptor_sel == b)) begin
@@ -206,12 +209,20 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
 +    end
    end
  
-+  assign saturate_any = |saturate;
++  // The clusters' clamp conditions leave them late in the cycle and cross up to
++  // 250 um of the top, so each is registered once on its way to the flags (in a
++  // spare flop beside the cluster in the respin). Loaded every cycle, so it
++  // needs no reset: eco_out[0] is 0 while the clusters are in reset.
++  always_ff @(posedge core_clk) begin
++    saturate_q <= saturate;
++  end
++
++  assign saturate_any = |saturate_q;
 +
    always_ff @(posedge core_clk) begin
      if (!rst_core_n) begin
        tc_release <= 1'b0;
-@@ -154,5 +174,6 @@
+@@ -154,5 +185,6 @@
    assign flush_descriptor = flush_sel ? g_buffer[1].descriptor : g_buffer[0].descriptor;
    assign {flush_sequence, flush_error, flush_net, flush_tile_y, flush_tile_x, flush_stat_addr, flush_out_addr} = flush_descriptor;
    assign flush_data = flush_sel ? color_rdata_1 : color_rdata_0;
@@ -260,7 +271,7 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
      if (over_q5) begin
 --- a/tb/conure_nsu_tb.sv
 +++ b/tb/conure_nsu_tb.sv
-@@ -1459,9 +1459,11 @@
+@@ -1496,9 +1496,11 @@
    endtask
  
    task automatic test_model();
@@ -275,7 +286,7 @@ Respin change (b): a sticky saturation flag per tile in bit 4 of the status reco
    endtask
  
    task automatic test_random();
-@@ -1516,6 +1518,7 @@
+@@ -1553,6 +1555,7 @@
      case (test_name)
        "workload": test_workload();
        "weights": test_weights();

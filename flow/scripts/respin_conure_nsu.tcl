@@ -3,7 +3,9 @@
 # Change b: sticky saturation flag in bit 4 of the status record
 #
 # Each cluster's eco_out[0] is high in a cycle in which its requantizer clamps a
-# layer-2 result. Buffer b keeps a flag in a spare scan flop. The flag is cleared
+# layer-2 result; it is registered in a spare scan flop beside the cluster
+# (saturate_q of the color buffer), whose QN is the inverted condition. Buffer b
+# keeps a flag in a spare scan flop. The flag is cleared
 # by the enable of the buffer's descriptor clock gate (a descriptor takes the
 # buffer, or reset), and otherwise set by any cluster while quad_sel names the
 # buffer. The flop holds the flag inverted, so that its QN is the flag:
@@ -61,18 +63,21 @@ proc respin::repeat {net target name} {
   utl::info FLW 988 "respin: $name: $count spare buffers over [format %.0f [expr {$distance / double([$block getDbUnitsPerMicron])}]] um"
   return $net
 }
+# The clusters' conditions leave them about 740 ps after the clock edge at SS,
+# and unregistered, the flag's path over the top ended 84.9 ps late at SS even in
+# its third placement (third sign-off run of this respin); the patched RTL
+# therefore registers each one (saturate_q), in a spare flop beside the
+# cluster's pin, whose QN runs on through the spare buffers.
 set target [respin::location [respin::instance {^u_color_buffer/quad_sel\$}]]
 set repeated {}
 foreach name {nw ne sw se} net $saturate {
-  lappend repeated [respin::repeat $net $target respin_saturate_${name}_rep]
+  set saturate_n [respin::flop $net [list $net]]
+  lappend repeated [respin::repeat $saturate_n $target respin_saturate_${name}_rep]
 }
-lassign $repeated nw ne sw se
-set north_n [respin::gate NOR2x1 [list A $nw B $ne] respin_saturate_north_n]
-set south_n [respin::gate NOR2x1 [list A $sw B $se] respin_saturate_south_n]
-# any_n = north_n AND south_n, in one OA21 with both A inputs on north_n: the NAND2
-# and INVx1 that it replaces left 28.6 fF on the INVx1 and the flag's path 197.7 ps
-# late at SS (second sign-off run of this respin)
-set any_n [respin::gate OA21x2 [list A1 $north_n A2 $north_n B $south_n] respin_saturate_n]
+lassign $repeated nw_n ne_n sw_n se_n
+set north [respin::gate NAND2x1 [list A $nw_n B $ne_n] respin_saturate_north]
+set south [respin::gate NAND2x1 [list A $sw_n B $se_n] respin_saturate_south]
+set any_n [respin::gate NOR2x1 [list A $north B $south] respin_saturate_n]
 
 # buffer selects and clears
 set quad_one_n [respin::register {^u_color_buffer/quad_sel\$} inverted]
