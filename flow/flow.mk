@@ -13,7 +13,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7
 	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* HB*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # $(1): level (nsu_cluster, nsu_feed, conure_nsu)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(FLOW_CORES) \

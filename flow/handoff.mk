@@ -11,7 +11,7 @@ HANDOFF_CORES ?= 4
 HANDOFF_CORNERS = SS:WC TT:TC FF:BC
 
 # $(1): level, $(2): variant
-handoff_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+handoff_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	FLOW_VARIANT=$(2) \

@@ -18,7 +18,7 @@ RESPIN_REROUTE_ALL_nsu_cluster ?= 0
 RESPIN_REROUTE_ALL_conure_nsu ?= 1
 
 # $(1): level
-respin_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+respin_orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	FLOW_VARIANT=$(RESPIN_VARIANT) \
