@@ -1225,9 +1225,10 @@ Change (b), saturation flag
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The requantizer's clamp condition on a layer-2 result goes to ``eco_out[0]`` of
-each cluster. In the top, the four signals set one spare flop per color
-buffer, which is cleared when a tile takes the buffer, and the flop drives
-bit 4 of the status record. The change uses a few gates in the cluster and in
+each cluster. In the top, each of the four signals is registered once in a
+spare flop beside its cluster, and together they set one spare flop per
+color buffer, which is cleared when a tile takes the buffer, and the flop
+drives bit 4 of the status record. The change uses a few gates in the cluster and in
 the top, well within 30 at each level. The record of the spares used counts
 them.
 

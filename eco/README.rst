@@ -34,13 +34,18 @@ Saturation flag
 ---------------
 
 The requantizer's ``rq_saturate`` (a valid layer-2 result outside -128 to
-127) goes out of the cluster on ``eco_out[0]`` without a register, because the
-flag's flop is in the top. In the color buffer, flag ``saturated[b]`` is
-cleared by the enable of buffer b's descriptor clock gate (a descriptor for
-buffer b, or reset) and set when any cluster reports a clamp while
-``quad_sel`` is b. A tile's clamps come a few cycles ahead of its quads, and
-``quad_sel`` moves on only when the tile's last quad is written, so it still
-names the tile's buffer at every clamp. Half up and half to even give the
+127) goes out of the cluster on ``eco_out[0]`` without a register. The color
+buffer registers each cluster's condition once (``saturate_q``, a spare flop
+beside the cluster in the respin), because the condition leaves the cluster
+late in the cycle and crosses up to 250 um of the top: unregistered, its path
+to the flag missed setup by 84.9 ps at SS in the best of three placements
+(``runs/2026-12-24-sixth-pass.rst``). Flag ``saturated[b]`` is cleared by the
+enable of buffer b's descriptor clock gate (a descriptor for buffer b, or
+reset) and set when any registered condition is high while ``quad_sel`` is b.
+A layer-2 result reaches the color buffer at least four cycles after its
+clamp, so a tile's clamps, three cycles ahead after ``saturate_q``, come before
+its last quad, and ``quad_sel`` moves on only when that quad is written: it
+still names the tile's buffer at every registered clamp. Half up and half to even give the
 same clamp, because a tie at either end of the range (127.5 and -128.5) has
 an odd kept value, which both modes round up, so the flag does not depend on
 change (a).
@@ -83,32 +88,32 @@ output, so the mapping keeps the inverted form where it saves a gate.
        absent from the routed netlist), so the condition is rebuilt from the
        stage-5 flops.
    * - conure_nsu
-     - 11, and 2 SDFH
-     - Any clamp: NOR2 (``eco_out[0]`` of NW and NE), NOR2 (SW and SE),
-       NAND2. Set, per buffer: NAND2 of any clamp with ``quad_sel`` (buffer 1)
-       or its QN (buffer 0). Flag, per buffer: AOI22 with A1 the flag flop's
-       QN, A2 the set term, B1 and B2 the descriptor clock gate's enable,
-       into the D of the spare flop beside that color SRAM. Record bit: INV
-       of ``flush_sel``'s QN, then AOI22 of ``flush_sel`` with flag 1's QN and
-       of its inverse with flag 0's QN. Beat register: AOI22 with A1 the QN of
-       ``read_pending``, A2 the record bit, B1 and B2 the existing
-       ``read_pending AND flush_data[4]`` net, then INV into the D of
-       ``w_data[4]``.
+     - 25 as built (``runs/respin_spares.rst``)
+     - Per cluster: SDFH beside its ``eco_out[0]`` pin (``saturate_q``, whose
+       QN is the inverted condition), then spare BUFs about every 60 um to
+       the ``quad_sel`` register (three each from NW and SW, none from NE and
+       SE). Any clamp, inverted: NAND2 (NW, NE), NAND2 (SW, SE), NOR2. Per
+       buffer: an INV of the descriptor clock gate's enable (the clear); the
+       flag's SDFH, which holds the flag inverted; NOR2 of any clamp with
+       ``quad_sel``'s copy of the other polarity (the set, beside the flop);
+       OAI21 (A1 the flag, A2 the set, B the inverted clear) into its D.
+       Record bit: AOI22 of the flags with ``flush_sel`` and its inverse,
+       NOR2 with ``read_pending``, NOR2 with the existing ``read_pending AND
+       flush_data[4]`` net, and INV into the D of ``w_data[4]``.
    * - nsu_feed
      - 0
      -
 
-The four clamp nets run from the clusters' north pin edges to the east
-region, so the top may need up to four spare BUFs on them, which gives at
-most 15 gates. Every count is within the 30 allowed per change and level, and
-no partition needs a flop.
+The four clamp nets run from the clusters' pins to the east region, 8 to
+240 um. Every count is within the 30 allowed per change and level, and no
+partition needs a flop.
 
 Two points need the respin's own sign-off. ``eco_out[0]`` is a combinational
 output, about three gates after the stage-5 flops, and must meet the
 cluster's output budget of 40% of the period. The flags have no reset of
-their own (the clear term carries it), and an equivalence check must map
-``saturated[b]`` onto the spare flop by name, with the flop's QN holding the
-inverted flag.
+their own (the clear term carries it), and sign-off's ``equiv`` maps
+``saturated[b]`` and ``saturate_q`` onto the spare flops, the flags' QN
+holding the inverted flag.
 
 Verification
 ------------

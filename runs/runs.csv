@@ -64,3 +64,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-respin-top-4,conure_nsu,respin,-145.2,,,,0,,,respin ECO on top-eco-7: 16 spare gates (change b); every signal net but the clocks routed again from its guides: 0 violations; placement masters and pins unchanged; signoff run stopped after ir: frozen equiv gatesim clocks ir pass; slack -145.2 ps (u_cluster_nw/eco_out[0] to the flag flop) and -130.1 ps (u_color_0 address after a 24 fF stub on quad_sel); electrical 17 spare input pins over 320 ps; design: bench 14 runs (at most 12)
 2026-12-24-respin-top-5,conure_nsu,respin,-197.7,,,,0,,,cluster flags repeated to the quad_sel register through 8 spare BUFx2 (4 from NW and from SW); 24 spare gates; routed from guides with 0 violations; signoff run stopped after macros: frozen equiv design bench coverage clocks power routing pass; slack -197.7 ps from u_cluster_sw/eco_out[0] (538 ps out of the cluster; 310 ps in the repeaters; 158 ps in an INVx1 driving 28.6 fF and 148 ps in the NOR2 after it) with 2 endpoints missing; electrical 3 spare NOR2 inputs up to 366 ps; the SRAM address paths met
 2026-12-24-respin-top-6,conure_nsu,respin,-84.9,,1.2,,0,,,flag tree with one OA21 (A1 = A2 = north_n) for the NAND2 and INVx1; each flag's NOR2 taken beside its flop; 23 spare gates; routed from guides with 0 violations; placement masters and pins unchanged; compare-gds of the merged top PASS; signoff run --only parasitics slack electrical: electrical passes; setup -84.9 ps on 2 endpoints (u_cluster_sw/eco_out[0] at 742 ps; 334 ps in 4 repeaters; 297 ps in NOR2 OA21 NOR2 OAI21); full signoff run (no --record): 29 checks pass (frozen equiv drc lvs gatesim mutants levels ir 1.81% power 93.4 mW electrical); slack open on the pending row; hold +1.2 ps at FF; record fails for want of a recorded row (a failing run was not recorded)
+2026-12-24-respin-top-7,conure_nsu,respin,21.3,,0.3,,0,,,"patched RTL registers each cluster's clamp condition (saturate_q) in a spare flop beside the cluster; 25 spare gates (4 flops, 6 repeaters, NAND2 NAND2 NOR2 tree); routed from guides with 0 violations in 92 min at 4 threads; compare-gds PASS (cluster and merged top); signoff run --record: 29 checks pass (slack: setup +21.3 ps SS, hold +0.3 ps FF; drc lvs frozen equiv gatesim mutants ir 1.81%); levels failed on the respin cluster's report (patched RTL changed since); figures taken out of signoff.csv"
+2026-12-24-respin-top-7-signoff,conure_nsu,respin,21.3,,0.3,,0,2530.2,,"signoff run signoff/conure_nsu_respin.toml --record after the respin cluster's run again with --record (PASS, figures unchanged): SIGNOFF PASS, 30 checks; slew 318.4 ps; IR 1.81%; power 93.4 mW (estimates); 14137 nets rerouted, no cell added, moved or resized; handoff-respin-conure_nsu built"

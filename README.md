@@ -11,34 +11,34 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
-**Status: the base stepping is signed off at every level; the respin is
-not.** Both partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster`
-and `nsu_feed` of 2026-12-23), and the top gives SIGNOFF PASS with 29 checks on
+**Status: every level of both steppings gives SIGNOFF PASS, each in a run of
+its own on the databases in the build folder; the one `make signoff` from a
+clean checkout that release 1.0 needs has not yet ended in a pass.** Both
+partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster` and
+`nsu_feed` of 2026-12-23), and the top gives SIGNOFF PASS with 29 checks on
 the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
 `runs/signoff.csv`. Flat timing of the routed hierarchy passes
 (2026-12-24-flat-timing-6), and so do the own checks run on these databases
 (layout checks, scan shift of all 13 top chains, pad feed points, rounding
-reserve). These are separate runs on the databases in the build folder, not
-one `make signoff` from a clean checkout; that run, which release 1.0
-needs, has not been made. The respin's cluster gives SIGNOFF PASS (again on this commit's patches,
-recorded) and its GDS equals the base below M1. The respin's top routes clean
-on the signed-off base top (23 to 24 spare gates for change b, every signal
-net but the clocks routed again from its guides), keeps placement, clock tree,
-pins and the layers below M1 (sign-off's frozen check; GDS comparison of the
-merged top), and is proved equivalent to the patched RTL; its last
-full sign-off run (2026-12-24-respin-top-6, without `--record`) passes 29
-checks, DRC, LVS, frozen, equivalence, gate simulation, mutants, IR (1.81%)
-and the levels check among them, and misses setup by 84.9 ps on two
-endpoints of the saturation flag's path from the clusters to the color buffer
-(after -145.2 and -197.7 ps in two earlier placements of that logic); that
-miss stands in `signoff/pending`, the only row there, and hold at FF is
-+1.2 ps. Its `record` check fails until a run is recorded.
+reserve). The respin's cluster gives SIGNOFF PASS (recorded again on this
+commit's patches) and its GDS equals the base below M1. The respin's top
+gives SIGNOFF PASS with 30 checks (2026-12-24-respin-top-7, recorded): the
+patched RTL now registers each cluster's clamp condition in a spare flop
+beside the cluster, which closed the saturation flag's path (-84.9 ps in the
+best of three earlier placements, +21.3 ps worst setup now, on a base path);
+25 spare gates for change b, placement, clock tree, pins and the layers below
+M1 kept (frozen check; GDS comparison of the merged top), equivalent to the
+patched RTL; hold at FF is +0.3 ps, on a scan link. `signoff/pending` is
+empty. A `make -j3 signoff` from a clean checkout of `d8ff620` was started on
+this machine (see "What is closed and what is open").
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
 top built with the flow of `c63688e` up to routing and finished through the
 repair stage of `ca2970e` (sixth pass, `runs/2026-12-24-sixth-pass.rst`).
-The flow of this commit builds the same databases.
+The respin's top comes from the patches and respin scripts of `a830bcd`
+(`runs/2026-12-24-respin-top-7.rst`). The flow of this commit builds the same
+databases.
 
 ## Targets and measured results
 
@@ -68,9 +68,9 @@ path, and every power and IR figure, is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 (sixth pass); cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass; top sixth pass) |
 | Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
-| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 23 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-6) | `make respin-cluster`, `respin-top`, `respin-spares` |
-| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 18 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-6); `make compare-gds` (respin-top-6) |
-| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top: setup -84.9 ps on the flag path (respin-top-6) | `runs/signoff.csv`; `signoff/pending` |
+| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 25 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-7) | `make respin-cluster`, `respin-top`, `respin-spares` |
+| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 18 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-7); `make compare-gds` (respin-top-7) |
+| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top PASS (30 checks; setup +21.3 ps, hold +0.3 ps at FF; 2026-12-24-respin-top-7), each in a run of its own | `runs/signoff.csv`; `signoff/pending` is empty |
 
 ## RTL freeze
 
@@ -101,6 +101,10 @@ Closed:
   frozen placement, clock tree, base layers, pins and outline; equivalence
   with the patched RTL synthesized alone), 4 spare gates (change a: 1,
   change b: 3), GDS equal to the base below M1.
+- The respin's top: SIGNOFF PASS with `--record` (2026-12-24-respin-top-7,
+  30 checks: frozen, equivalence with the patched RTL synthesized alone,
+  DRC, LVS, gate simulation, mutants, levels), 25 spare gates for change b,
+  GDS of the merged top equal to the base below M1.
 - Own checks, each seen to fail on a bad input: four-state reset simulation
   (`make xprop`), layout checks (`make layout-check-LEVEL`; cluster and feed
   PASS on the fifth pass, the top on the sixth), rounding reserve
@@ -115,39 +119,36 @@ Closed:
 - `make handoff` builds the hand-off views (GDS, LEF, Liberty SS/TT/FF, each
   corner in a session of its own, netlist, SPEF SS/TT/FF, SDC func/shift):
   built for the base stepping's three levels (partitions of the fifth pass,
-  top of the sixth) and the respin's cluster and feed; the respin top's are
-  not built.
+  top of the sixth) and the respin's three levels (the top from
+  2026-12-24-respin-top-7).
 
 Open:
 
 - One `make signoff` from a clean checkout with both steppings, which
-  release 1.0 needs: the levels were signed off in separate runs on the
-  databases in the build folder.
+  release 1.0 needs. The first try, from `a830bcd`, stopped in both
+  partitions' floorplan (ORFS's make ran its rules in parallel under
+  `make -j3`); the flow now runs it with `-j1`. A second try, from `d8ff620`,
+  was started on this machine; its checkout still holds the pending row
+  that `conure_nsu_respin` then needed, so its run of that level fails on
+  the row even where the path passes. Release 1.0 is not made.
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
-  timing (an SRAM path, an estimate); the cluster +2.6 ps alone. Setup at the
+  timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
+  top +0.3 ps at FF on a scan link whose wire changed when its signal nets
+  were routed again (2026-12-24-respin-top-7). Setup at the
   top is +6.5 ps after the repair stage's upsizing (+21.2 ps before it).
 - The top's global route still needs 12 extra iterations. The overflow lies
   in horizontal bands across the feed (`runs/conure_nsu_congestion.png`),
   where the top routes horizontally on M6 alone; the wires there cross
-  between the two channels beside the feed. The nets have not been read and
-  the cause is not fixed.
+  between the two channels beside the feed: mostly the broadcast buses
+  `gf_data` and `wb_col` and nets of `u_distribution` and
+  `u_quad_collector` (`runs/2026-12-24-sixth-pass.rst`). The cause is not
+  fixed (a copy of the broadcast registers on each side of the feed, or M8
+  for signals over the partitions, not tried).
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
-- The respin's top is not signed off. Its incremental route stopped on
-  DRT-1231 at scan flops' SI pins three times, at a new pin each time
-  (2026-12-23-respin-top-1 to 2026-12-24-respin-top-3); routed again from its
-  guides it is clean. Its sign-off runs then missed setup on change (b)'s
-  flag path, which crosses from the clusters' pins to the color buffer in
-  spare gates of drive 1 and 2: -145.2 ps (respin-top-4), -197.7 ps after
-  repeaters (respin-top-5; the path spends 538 ps inside the cluster, 310 ps
-  in eight repeaters and 306 ps in an INVx1 and a NOR2 on long wires).
-  A third placement (OA21 for the NAND2 and INVx1, each flag's NOR2 beside
-  its flop) left -84.9 ps on two endpoints (respin-top-6). The fix left is a
-  pipeline register on the combined flag in the patched RTL (one spare flop;
-  the flag is read when the buffer is flushed, long after the tile's last
-  quad), with the bench's saturation case in the last quad to show it.
-  The respin top's hand-off views and release 1.0 are not done.
+- Flat timing of the respin stepping's hierarchy has not been run (the
+  respin top was judged with the respin cluster's Liberty views).
 
 ## Layout of the repository
 
