@@ -113,6 +113,12 @@ scripts-selftest:
 flat-timing: | build
 	$(PYTHON) scripts/flat_timing.py --flow-build $(FLOW_BUILD) --out build/flat_timing --threads 4 $(FLAT_TIMING_ARGS)
 
+# the same for the respin stepping: its cluster and top with the base feed
+.PHONY: flat-timing-respin
+flat-timing-respin: | build
+	$(PYTHON) scripts/flat_timing.py --flow-build $(FLOW_BUILD) --out build/flat_timing_respin --threads 4 \
+	  --variant nsu_cluster=respin --variant conure_nsu=respin
+
 # scan shift simulation through every chain of each level's stitched netlist
 # (SCAN_STAGE picks the database); the top's chains through the partitions are
 # taken from the partitions' lists
@@ -175,7 +181,7 @@ SIGNOFF_RESPIN_DEP ?=
 .PHONY: respin-stepping
 respin-stepping:
 	$(MAKE) respin-all
-signoff-level-nsu_cluster_respin signoff-level-conure_nsu_respin respin-spares compare-gds rq-reserve-respin: | $(SIGNOFF_RESPIN_DEP)
+signoff-level-nsu_cluster_respin signoff-level-conure_nsu_respin respin-spares compare-gds rq-reserve-respin flat-timing-respin: | $(SIGNOFF_RESPIN_DEP)
 
 # the committed pad feed points of the top's IR check against its routed database
 .PHONY: pad-sources-check
@@ -196,7 +202,7 @@ respin-all:
 # the respin's own checks: its directed runs, the table of spares used and the
 # layers below M1 against the base stepping, on the cluster and the merged top, and
 # the rounding reserve on the new increment path
-respin-checks: respin-bench respin-spares compare-gds rq-reserve-respin
+respin-checks: respin-bench respin-spares compare-gds rq-reserve-respin flat-timing-respin
 compare-gds:
 	status=0; \
 	for level in nsu_cluster conure_nsu; do \

@@ -128,3 +128,29 @@ After
 The hand-off views of the respin top (``make handoff-respin-conure_nsu``)
 were built from this database; the SPEF files are those of sign-off's
 parasitics folder of the second run, on the same database.
+
+Flat timing of the respin stepping (flat-timing-respin-1)
+---------------------------------------------------------
+
+``scripts/flat_timing.py`` now takes ``--variant LEVEL=VARIANT``, and
+``make flat-timing-respin`` times the respin cluster and top with the base
+feed, every netlist with its SPEF (part of ``make respin-checks``). Tool
+lines::
+
+    corner mode     setup WNS          TNS   hold WNS          TNS  edge setup   edge hold
+    slow   func          17.5          0.0        9.1          0.0        18.9         9.1
+    slow   shift        165.5          0.0        9.1          0.0       165.5         9.1
+    fast   func         190.0          0.0       -0.7         -0.7       190.0         2.4
+    fast   shift        507.8          0.0       -0.7         -0.7       507.8         2.4
+    FAIL
+      fast/func: hold WNS -0.7 ps
+
+Diagnosis: the one failing endpoint is the top's scan link
+``u_distribution/gf_data[77]`` QN to ``u_distribution/wb_col[79]/SI`` (launch
+clock 247.5 ps through the gf_data clock gate, capture 296.7 ps on the
+register tree, 60.1 ps of data delay), the path that sign-off reads at
++0.3 ps with its own extraction. Its wire changed when every signal net of
+the top was routed again from its guides. Not fixed in this session: a
+metal-only fix is a spare buffer on that link (or on each scan link under a
+few ps of hold) in the respin script, then the route and both sign-off runs
+again (about 2.5 hours). The check stays in and fails until then.

@@ -66,3 +66,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-respin-top-6,conure_nsu,respin,-84.9,,1.2,,0,,,flag tree with one OA21 (A1 = A2 = north_n) for the NAND2 and INVx1; each flag's NOR2 taken beside its flop; 23 spare gates; routed from guides with 0 violations; placement masters and pins unchanged; compare-gds of the merged top PASS; signoff run --only parasitics slack electrical: electrical passes; setup -84.9 ps on 2 endpoints (u_cluster_sw/eco_out[0] at 742 ps; 334 ps in 4 repeaters; 297 ps in NOR2 OA21 NOR2 OAI21); full signoff run (no --record): 29 checks pass (frozen equiv drc lvs gatesim mutants levels ir 1.81% power 93.4 mW electrical); slack open on the pending row; hold +1.2 ps at FF; record fails for want of a recorded row (a failing run was not recorded)
 2026-12-24-respin-top-7,conure_nsu,respin,21.3,,0.3,,0,,,"patched RTL registers each cluster's clamp condition (saturate_q) in a spare flop beside the cluster; 25 spare gates (4 flops, 6 repeaters, NAND2 NAND2 NOR2 tree); routed from guides with 0 violations in 92 min at 4 threads; compare-gds PASS (cluster and merged top); signoff run --record: 29 checks pass (slack: setup +21.3 ps SS, hold +0.3 ps FF; drc lvs frozen equiv gatesim mutants ir 1.81%); levels failed on the respin cluster's report (patched RTL changed since); figures taken out of signoff.csv"
 2026-12-24-respin-top-7-signoff,conure_nsu,respin,21.3,,0.3,,0,2530.2,,"signoff run signoff/conure_nsu_respin.toml --record after the respin cluster's run again with --record (PASS, figures unchanged): SIGNOFF PASS, 30 checks; slew 318.4 ps; IR 1.81%; power 93.4 mW (estimates); 14137 nets rerouted, no cell added, moved or resized; handoff-respin-conure_nsu built"
+2026-12-24-flat-timing-respin-1,conure_nsu,flat,17.5,,-0.7,,,,,"make flat-timing-respin (respin cluster and top, base feed): setup +17.5 ps func +165.5 ps shift at slow; hold -0.7 ps at fast on the top's scan link u_distribution/gf_data[77] QN to wb_col[79]/SI (sign-off +0.3 ps on the same path); partition edges hold +2.4 ps; FAIL, not fixed"

@@ -39,8 +39,13 @@ class InputError(Exception):
     pass
 
 
+# flow variant of each level (base unless --variant names another, such as the
+# respin stepping's nsu_cluster=respin conure_nsu=respin)
+VARIANTS = {}
+
+
 def level_results(flow_build, level):
-    return flow_build / level / "results" / "asap7" / level / "base"
+    return flow_build / level / "results" / "asap7" / level / VARIANTS.get(level, "base")
 
 
 def parse_stages(values):
@@ -262,6 +267,7 @@ def summary(result):
         lines.append(f"Flat timing of {TOP}: ESTIMATE, netlists from {stages}, without parasitics")
     else:
         lines.append(f"Flat timing of {TOP}: 6_final netlist and SPEF of every level")
+    lines.append("Flow variants: " + ", ".join(f"{level} {VARIANTS.get(level, 'base')}" for level in LEVELS))
     lines.append("Slack in ps; s marks a path through an SRAM (typical-only view, an estimate).")
     lines.append("")
     lines.append(f"{'corner':7}{'mode':7}{'setup WNS':>11}{'TNS':>13}{'hold WNS':>11}{'TNS':>13}"
@@ -410,11 +416,18 @@ def main():
     parser.add_argument("--netlist-stage", action="append", metavar="[LEVEL=]STAGE",
                         help="estimate without parasitics, from the netlist of STAGE.odb "
                              "(for one level with LEVEL=STAGE)")
+    parser.add_argument("--variant", action="append", metavar="LEVEL=VARIANT",
+                        help="take LEVEL from the flow variant VARIANT (default base)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--selftest", action="store_true",
                         help="show that a missing SPEF and a missing partition netlist fail")
     args = parser.parse_args()
     try:
+        for value in args.variant or []:
+            level, _, variant = value.partition("=")
+            if level not in LEVELS or not variant:
+                raise InputError(f"--variant {value}: expected LEVEL=VARIANT with a level of {', '.join(LEVELS)}")
+            VARIANTS[level] = variant
         return selftest(args) if args.selftest else flat_timing(args)
     except InputError as error:
         print(f"flat_timing: FAIL: {error}")

@@ -51,7 +51,7 @@ path, and every power and IR figure, is an estimate.
 | Core clock, cluster | 909 ps, every mode and corner | +11.6 ps setup, +2.6 ps hold (FF), routed and extracted | `signoff run signoff/nsu_cluster.toml`, fifth pass |
 | Core and fabric clocks, feed | 909 ps and 1250 ps | +23.4 ps setup, +11.8 ps hold | `signoff run signoff/nsu_feed.toml`, fifth pass |
 | Top | as above | +6.5 ps setup (func), +161.8 ps (shift); hold +3.6 ps at FF | `signoff run signoff/conure_nsu.toml` (2026-12-24-top-signoff-6) |
-| Flat timing, every level in place | as above | setup +6.5 ps (func), +161.8 ps (shift) at slow; hold +2.6 ps at fast (an SRAM path, estimate), +3.1 ps across the partition edges | `make flat-timing` (2026-12-24-flat-timing-6) |
+| Flat timing, every level in place | as above | base: setup +6.5 ps (func), +161.8 ps (shift) at slow; hold +2.6 ps at fast (an SRAM path, estimate), +3.1 ps across the partition edges; respin: setup +17.5 ps, hold -0.7 ps at fast on a top scan link (FAIL) | `make flat-timing` (2026-12-24-flat-timing-6, same figures in the clean-checkout run of `d8ff620`); `make flat-timing-respin` (2026-12-24-flat-timing-respin-1) |
 | Throughput | at most 50 cycles a quad at 16 lanes | 48.09 cycles a quad (91.5 Mpixel/s a unit) | `signoff` bench, +test=workload |
 | MAC lanes | 16 planned, 8 accepted | 16 | 2026-12-22-cluster-synth |
 | Cells, cluster / feed / top own | 22,000 / 19,000 / 10,000 (estimates) | 24,603 / 17,269 / 12,912 at synthesis; 28,425 / 20,236 / 17,783 routed with scan, repair and spares; 120,562 in all | `signoff` size; `make layout-check-LEVEL` (fifth pass; top sixth pass) |
@@ -147,8 +147,12 @@ Open:
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
-- Flat timing of the respin stepping's hierarchy has not been run (the
-  respin top was judged with the respin cluster's Liberty views).
+- Flat timing of the respin stepping (`make flat-timing-respin`, part of
+  `make respin-checks`) fails: hold -0.7 ps at fast on one top scan link,
+  `u_distribution/gf_data[77]` to `wb_col[79]/SI`, which sign-off reads at
+  +0.3 ps; setup +17.5 ps, partition edges +2.4 ps hold
+  (2026-12-24-flat-timing-respin-1). Fix not made: a spare buffer on the link
+  in the respin script, then the respin top's route and sign-off again.
 
 ## Layout of the repository
 
