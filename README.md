@@ -11,10 +11,16 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
-**Status: every level of both steppings gives SIGNOFF PASS, each in a run of
-its own on the databases in the build folder; the one `make signoff` from a
-clean checkout that release 1.0 needs has not yet ended in a pass.** Both
-partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster` and
+**Status: the base stepping is signed off from a clean checkout; the respin
+stepping gives SIGNOFF PASS at each level in runs of its own, but not yet in
+one clean-checkout run, and release 1.0 is not made.** `make -j3 signoff`
+from a clean checkout of `d8ff620` (empty build folder and HOME) rebuilt the
+three base levels from their sources and gave SIGNOFF PASS at each, with
+`record` passing against `runs/signoff.csv`, and passed every own check of
+the base stepping (four-state reset simulation, layout checks, rounding
+reserve, scan shift of every chain, flat timing with the figures below, pad
+feed points, the scripts' self-tests); the session ended that run while its
+respin part was still routing. Both partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster` and
 `nsu_feed` of 2026-12-23), and the top gives SIGNOFF PASS with 29 checks on
 the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
 `runs/signoff.csv`. Flat timing of the routed hierarchy passes
@@ -29,8 +35,8 @@ best of three earlier placements, +21.3 ps worst setup now, on a base path);
 25 spare gates for change b, placement, clock tree, pins and the layers below
 M1 kept (frozen check; GDS comparison of the merged top), equivalent to the
 patched RTL; hold at FF is +0.3 ps, on a scan link. `signoff/pending` is
-empty. A `make -j3 signoff` from a clean checkout of `d8ff620` was started on
-this machine (see "What is closed and what is open").
+empty. The respin stepping's flat timing, an own check, fails by 0.7 ps of
+hold on that link (see "What is closed and what is open").
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
@@ -89,6 +95,9 @@ Closed:
 - Top-level testbench: every run passes on the RTL; coverage 100% of lines
   and branches at every level; mutants pass at every level, and the
   survivors that no port shows are argued in the review table.
+- The base stepping from a clean checkout: `make -j3 signoff` from
+  `d8ff620` gave SIGNOFF PASS at nsu_cluster, nsu_feed and conure_nsu and
+  passed the base stepping's own checks, with the recorded figures.
 - Both partitions: SIGNOFF PASS with `--record` on the fifth pass
   (`runs/signoff.csv`).
 - The top: SIGNOFF PASS with `--record` on the sixth pass
@@ -127,10 +136,11 @@ Open:
 - One `make signoff` from a clean checkout with both steppings, which
   release 1.0 needs. The first try, from `a830bcd`, stopped in both
   partitions' floorplan (ORFS's make ran its rules in parallel under
-  `make -j3`); the flow now runs it with `-j1`. A second try, from `d8ff620`,
-  was started on this machine; its checkout still holds the pending row
-  that `conure_nsu_respin` then needed, so its run of that level fails on
-  the row even where the path passes. Release 1.0 is not made.
+  `make -j3`); the flow now runs it with `-j1`. The second, from `d8ff620`,
+  passed the base stepping in full (above) and was ended with the session
+  while it routed the respin top; its checkout still held the pending row
+  that respin-top-7 made obsolete, and it had no `flat-timing-respin`.
+  Release 1.0 is not made.
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
   timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
   top +0.3 ps at FF on a scan link whose wire changed when its signal nets
