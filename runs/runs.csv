@@ -68,4 +68,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-respin-top-7-signoff,conure_nsu,respin,21.3,,0.3,,0,2530.2,,"signoff run signoff/conure_nsu_respin.toml --record after the respin cluster's run again with --record (PASS, figures unchanged): SIGNOFF PASS, 30 checks; slew 318.4 ps; IR 1.81%; power 93.4 mW (estimates); 14137 nets rerouted, no cell added, moved or resized; handoff-respin-conure_nsu built"
 2026-12-24-flat-timing-respin-1,conure_nsu,flat,17.5,,-0.7,,,,,"make flat-timing-respin (respin cluster and top, base feed): setup +17.5 ps func +165.5 ps shift at slow; hold -0.7 ps at fast on the top's scan link u_distribution/gf_data[77] QN to wb_col[79]/SI (sign-off +0.3 ps on the same path); partition edges hold +2.4 ps; FAIL, not fixed"
 2026-12-24-clean-signoff-1,all,signoff,,,,,,,,make -j3 signoff from a clean checkout of a830bcd: stopped in both partitions' floorplan (No rule to make target 2_1_floorplan.sdc: ORFS's make ran in parallel under make -j3); fix: ORFS's make with -j1
-2026-12-24-clean-signoff-2,all,signoff,6.5,,2.6,,,,,"make -j3 signoff from a clean checkout of d8ff620 (empty build and HOME): SIGNOFF PASS nsu_cluster (setup +11.6 hold +2.6 ps), nsu_feed (+23.4, +11.8), conure_nsu (30 checks, +6.5, +3.6; record passes at each); own checks pass (xprop, layout checks, rq-reserve, scan-sim 2/3/13 chains, flat timing +6.5/+161.8 setup, +2.6 hold, edges +3.1, pad feed points, self-tests); ended with the session while the respin top was routing"
+2026-12-24-clean-signoff-2,all,signoff,6.5,,2.6,,,,,"make -j3 signoff from a clean checkout of d8ff620 (empty build and HOME): SIGNOFF PASS nsu_cluster (setup +11.6 hold +2.6 ps), nsu_feed (+23.4, +11.8), conure_nsu (30 checks, +6.5, +3.6; record passes at each); own checks pass (xprop, layout checks, rq-reserve, scan-sim 2/3/13 chains, flat timing +6.5/+161.8 setup, +2.6 hold, edges +3.1, pad feed points, self-tests); respin stepping built (spares 1+3 cluster; 25 top; respin top routed again with 0 violations); rq-reserve-respin PASS; compare-gds PASS on cluster and merged top; ended with the session before the respin sign-off runs"

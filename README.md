@@ -19,8 +19,9 @@ three base levels from their sources and gave SIGNOFF PASS at each, with
 `record` passing against `runs/signoff.csv`, and passed every own check of
 the base stepping (four-state reset simulation, layout checks, rounding
 reserve, scan shift of every chain, flat timing with the figures below, pad
-feed points, the scripts' self-tests); the session ended that run while its
-respin part was still routing. Both partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster` and
+feed points, the scripts' self-tests); the same run built the respin
+stepping and passed its GDS comparison, and the session ended it before the
+respin's sign-off runs. Both partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster` and
 `nsu_feed` of 2026-12-23), and the top gives SIGNOFF PASS with 29 checks on
 the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
 `runs/signoff.csv`. Flat timing of the routed hierarchy passes
@@ -137,10 +138,14 @@ Open:
   release 1.0 needs. The first try, from `a830bcd`, stopped in both
   partitions' floorplan (ORFS's make ran its rules in parallel under
   `make -j3`); the flow now runs it with `-j1`. The second, from `d8ff620`,
-  passed the base stepping in full (above) and was ended with the session
-  while it routed the respin top; its checkout still held the pending row
-  that respin-top-7 made obsolete, and it had no `flat-timing-respin`.
-  Release 1.0 is not made.
+  passed the base stepping in full (above); it also built the respin
+  stepping (cluster 1 + 3 spare gates, top 25, the top routed again with 0
+  violations; its table of spares equal to `runs/respin_spares.rst`) and
+  passed `rq-reserve-respin` and the GDS comparison below M1
+  of the cluster and the merged top, and was ended with the session before
+  the respin's sign-off runs. Its checkout still held the pending row that
+  respin-top-7 made obsolete, and it had no `flat-timing-respin`. Release 1.0
+  is not made.
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
   timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
   top +0.3 ps at FF on a scan link whose wire changed when its signal nets
