@@ -167,21 +167,29 @@ signoff-levels: $(addprefix signoff-level-,$(SIGNOFF_CONFIGS))
 	done; \
 	exit $$status
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--release gives the release bars (make release)
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-level-,$(SIGNOFF_CONFIGS)): signoff-level-%: | build
 	mkdir -p build/signoff-status
 	rm -f build/signoff-status/$*
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$*.toml; echo $$? > build/signoff-status/$*
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) signoff/$*.toml; echo $$? > build/signoff-status/$*
 signoff-level-conure_nsu: | signoff-level-nsu_cluster signoff-level-nsu_feed
 signoff-level-conure_nsu_respin: | signoff-level-nsu_cluster_respin signoff-level-nsu_feed
 
-# In make signoff the respin stepping is built (respin-stepping) while the base
-# stepping's sign-off runs and own checks go on; alone, the respin's runs and
-# checks take the respin databases as they are.
+# In make signoff the respin stepping is built (respin-stepping-cluster, then
+# respin-stepping-top) while the base stepping's sign-off runs and own checks go
+# on, and the respin cluster's sign-off run and rounding reserve while the respin
+# top is built; alone, the respin's runs and checks take the respin databases as
+# they are.
 SIGNOFF_RESPIN_DEP ?=
-.PHONY: respin-stepping
-respin-stepping:
-	$(MAKE) respin-all
-signoff-level-nsu_cluster_respin signoff-level-conure_nsu_respin respin-spares compare-gds rq-reserve-respin flat-timing-respin: | $(SIGNOFF_RESPIN_DEP)
+SIGNOFF_RESPIN_CLUSTER_DEP = $(if $(SIGNOFF_RESPIN_DEP),respin-stepping-cluster)
+.PHONY: respin-stepping respin-stepping-cluster
+respin-stepping-cluster:
+	$(MAKE) respin-cluster respin-synth-cluster
+respin-stepping: | respin-stepping-cluster
+	$(MAKE) respin-top respin-synth-top
+signoff-level-nsu_cluster_respin rq-reserve-respin: | $(SIGNOFF_RESPIN_CLUSTER_DEP)
+signoff-level-conure_nsu_respin respin-spares compare-gds flat-timing-respin: | $(SIGNOFF_RESPIN_DEP)
 
 # the committed pad feed points of the top's IR check against its routed database
 .PHONY: pad-sources-check
@@ -218,6 +226,11 @@ signoff: flow-all
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# the same with the release bars on every sign-off run (nothing may be open)
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
 ci: generated model-test scripts-selftest function early-all floorplan-check
 
 # ---------------------------------------------------------------------------
@@ -231,16 +244,25 @@ RESPIN_PATCHES ?= $(sort $(wildcard eco/*.patch))
 respin_docs = $(shell sed -n 's|^+++ b/\(doc/[^[:space:]]*\).*|\1|p' $(RESPIN_PATCHES) | sort -u)
 
 .PHONY: respin-rtl respin-bench respin-selftest
+# The copy is made in a folder of its own and takes the place of the last one
+# only where it differs: under make signoff, the respin's synthesis, bench and
+# sign-off runs call or read it side by side.
 respin-rtl:
 	test -n "$(RESPIN_PATCHES)"
-	rm -rf $(RESPIN_SRC)
-	mkdir -p $(RESPIN_SRC)/doc $(RESPIN_SRC)/tests
-	cp -r rtl tb model $(RESPIN_SRC)/
-	cp -r tests/cases tests/unit $(RESPIN_SRC)/tests/
-	$(if $(respin_docs),cp $(respin_docs) $(RESPIN_SRC)/doc/)
+	mkdir -p $(RESPIN_BUILD)
+	set -e; new=$$(mktemp -d $(RESPIN_BUILD)/src.XXXXXX); \
+	mkdir -p $$new/doc $$new/tests; \
+	cp -r rtl tb model $$new/; \
+	cp -r tests/cases tests/unit $$new/tests/; \
+	$(if $(respin_docs),cp $(respin_docs) $$new/doc/;) \
 	for file in $(RESPIN_PATCHES); do \
-	  patch -d $(RESPIN_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $$file || { echo "respin-rtl: $$file does not apply"; exit 1; }; \
-	done
+	  patch -d $$new -p1 --fuzz=0 --no-backup-if-mismatch < $$file || { echo "respin-rtl: $$file does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	if diff -r -q $(RESPIN_SRC) $$new > /dev/null 2>&1; then \
+	  rm -rf $$new; echo "respin-rtl: $(RESPIN_SRC) is up to date"; \
+	else \
+	  rm -rf $(RESPIN_SRC); mv -T $$new $(RESPIN_SRC) || { rm -rf $$new; test -d $(RESPIN_SRC); }; \
+	fi
 
 respin-bench: respin-rtl
 	$(PYTHON) $(RESPIN_SRC)/model/test_model.py

@@ -17,6 +17,26 @@
 set ::respin_change b
 set block [ord::get_db_block]
 
+# Scan links of the top with less than NSU_RESPIN_SCAN_HOLD_PS (8) of hold slack at
+# the fast corner in the base stepping's timing, listed before the edit. The top's
+# respin routes every signal net again from its guides (flow/respin.mk), which
+# moves their wires: respin-top-7 left u_distribution/gf_data[77] QN to
+# wb_col[79]/SI, +3.6 ps in the base, at +0.3 ps in sign-off's timing and -0.7 ps
+# in the flat timing of all levels. Each such link gets a spare buffer beside its
+# scan input at the end of this script, so that the change's own spares are taken
+# as before. The buffer is counted with change b, whose route it repairs.
+set scan_hold_ps [expr {[info exists ::env(NSU_RESPIN_SCAN_HOLD_PS)] ? $::env(NSU_RESPIN_SCAN_HOLD_PS) : 8.0}]
+set thin_scan_inputs {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 -slack_max $scan_hold_ps] {
+  set pin [get_property $path endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match *dbITerm* $iterm] || [[$iterm getMTerm] getName] ne "SI"} {
+    continue
+  }
+  lappend thin_scan_inputs $iterm
+  utl::info FLW 973 "respin: scan input [get_full_name $pin] has [format %.1f [get_property $path slack]] ps of hold at fast in the base"
+}
+
 # the clusters' clamp conditions
 set saturate {}
 foreach name {nw ne sw se} {
@@ -118,3 +138,17 @@ set flag_n [respin::gate AOI22x1 [list A1 $flag_one A2 $flush_one B1 $flag_zero 
 set record_flag [respin::gate NOR2x1 [list A $read_pending B $flag_n] respin_record_flag]
 set bit_n [respin::gate NOR2x1 [list A $read_and_data B $record_flag] respin_record_bit_n]
 respin::gate INVx1 [list A $bit_n] respin_record_bit [list $beat_d]
+
+# the thin scan links listed above: a spare buffer beside each scan input
+set index 0
+foreach iterm $thin_scan_inputs {
+  incr index
+  set link [$iterm getNet]
+  set inst [respin::take BUFx2 [respin::location $iterm]]
+  respin::connect [$inst findITerm A] $link
+  set net [odb::dbNet_create $block respin_scan_hold_$index]
+  respin::connect [$inst findITerm Y] $net
+  respin::connect $iterm $net
+  respin::mark $inst Y $net
+}
+utl::info FLW 974 "respin: $index scan links buffered for hold"
