@@ -88,7 +88,7 @@ output, so the mapping keeps the inverted form where it saves a gate.
        absent from the routed netlist), so the condition is rebuilt from the
        stage-5 flops.
    * - conure_nsu
-     - 25 as built (``runs/respin_spares.rst``)
+     - 26 as built (``runs/respin_spares.rst``)
      - Per cluster: SDFH beside its ``eco_out[0]`` pin (``saturate_q``, whose
        QN is the inverted condition), then spare BUFs about every 60 um to
        the ``quad_sel`` register (three each from NW and SW, none from NE and
@@ -99,7 +99,11 @@ output, so the mapping keeps the inverted form where it saves a gate.
        OAI21 (A1 the flag, A2 the set, B the inverted clear) into its D.
        Record bit: AOI22 of the flags with ``flush_sel`` and its inverse,
        NOR2 with ``read_pending``, NOR2 with the existing ``read_pending AND
-       flush_data[4]`` net, and INV into the D of ``w_data[4]``.
+       flush_data[4]`` net, and INV into the D of ``w_data[4]``. Last, a BUF
+       beside each top scan input that has under 8 ps of hold at the fast
+       corner in the base stepping (one, ``u_distribution/wb_col[79]/SI``):
+       the top's respin routes every signal net again from its guides, which
+       left that link at -0.7 ps in the flat timing of respin-top-7.
    * - nsu_feed
      - 0
      -

@@ -69,3 +69,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-flat-timing-respin-1,conure_nsu,flat,17.5,,-0.7,,,,,"make flat-timing-respin (respin cluster and top, base feed): setup +17.5 ps func +165.5 ps shift at slow; hold -0.7 ps at fast on the top's scan link u_distribution/gf_data[77] QN to wb_col[79]/SI (sign-off +0.3 ps on the same path); partition edges hold +2.4 ps; FAIL, not fixed"
 2026-12-24-clean-signoff-1,all,signoff,,,,,,,,make -j3 signoff from a clean checkout of a830bcd: stopped in both partitions' floorplan (No rule to make target 2_1_floorplan.sdc: ORFS's make ran in parallel under make -j3); fix: ORFS's make with -j1
 2026-12-24-clean-signoff-2,all,signoff,6.5,,2.6,,,,,"make -j3 signoff from a clean checkout of d8ff620 (empty build and HOME): SIGNOFF PASS nsu_cluster (setup +11.6 hold +2.6 ps), nsu_feed (+23.4, +11.8), conure_nsu (30 checks, +6.5, +3.6; record passes at each); own checks pass (xprop, layout checks, rq-reserve, scan-sim 2/3/13 chains, flat timing +6.5/+161.8 setup, +2.6 hold, edges +3.1, pad feed points, self-tests); respin stepping built (spares 1+3 cluster; 25 top; respin top routed again with 0 violations); rq-reserve-respin PASS; compare-gds PASS on cluster and merged top; ended with the session before the respin sign-off runs"
+2026-12-24-respin-top-8,conure_nsu,respin,,,,,0,,,"respin script of 1a77a9d: a spare BUFx2 (spare_g11_bufx2_0) between the link and each top scan input with under 8 ps of hold at fast in the base (one: u_distribution/wb_col[79]/SI, +3.6 ps in the base); 26 spare gates for change b; 52 nets touched; routed from guides with 0 violations (detailed route 81 min at 4 threads); respin_compare: placement, masters and pins unchanged; compare-gds PASS (cluster and merged top)"
+2026-12-24-flat-timing-respin-2,conure_nsu,flat,17.5,,2.6,,,,,"make flat-timing-respin on respin-top-8: PASS; setup +17.5 ps func +164.9 ps shift at slow; hold +2.6 ps at fast (SRAM path inside the clusters, estimate), +9.6 ps at slow; partition edges hold +2.9 ps"
+2026-12-24-respin-top-8-signoff,conure_nsu,respin,21.0,,7.9,,0,2530.2,,"signoff run signoff/conure_nsu_respin.toml --record: SIGNOFF PASS, 30 checks; setup +21.0 ps SS, hold +7.9 ps FF (u_feed/wb_col[91] to u_distribution/wb_col[91]); slew 319 ps; IR 1.81%; power 93.39 mW (estimates); handoff-respin-conure_nsu built"

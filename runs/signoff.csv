@@ -23,16 +23,16 @@ conure_nsu_respin,core_area_um2,72143.7
 conure_nsu_respin,die_area_um2,76288.2
 conure_nsu_respin,excepted_endpoints,1236
 conure_nsu_respin,exceptions,10
-conure_nsu_respin,hold_slack_ns,0.000319
+conure_nsu_respin,hold_slack_ns,0.00794
 conure_nsu_respin,max_delays_ns,0.9
 conure_nsu_respin,mpixel_per_s,91.5043
 conure_nsu_respin,period_ns,0.909
-conure_nsu_respin,power_mw,93.3883
+conure_nsu_respin,power_mw,93.3903
 conure_nsu_respin,quad_cycles_per_16_lanes,48.09
-conure_nsu_respin,setup_slack_ns,0.021324
+conure_nsu_respin,setup_slack_ns,0.021024
 conure_nsu_respin,synth_cells,12934
 conure_nsu_respin,timed_endpoints,12592
-conure_nsu_respin,wire_length_um,276907
+conure_nsu_respin,wire_length_um,276996
 nsu_cluster,bench_lanes,16
 nsu_cluster,bench_quad_cycles,48.09
 nsu_cluster,cell_area_um2,3824.71

@@ -12,8 +12,9 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
 **Status: the base stepping is signed off from a clean checkout; the respin
-stepping gives SIGNOFF PASS at each level in runs of its own, but not yet in
-one clean-checkout run, and release 1.0 is not made.** `make -j3 signoff`
+stepping gives SIGNOFF PASS at each level in runs of its own and passes its
+own checks, flat timing included, but not yet in one clean-checkout run, and
+release 1.0 is not made.** `make -j3 signoff`
 from a clean checkout of `d8ff620` (empty build folder and HOME) rebuilt the
 three base levels from their sources and gave SIGNOFF PASS at each, with
 `record` passing against `runs/signoff.csv`, and passed every own check of
@@ -29,22 +30,24 @@ the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
 (layout checks, scan shift of all 13 top chains, pad feed points, rounding
 reserve). The respin's cluster gives SIGNOFF PASS (recorded again on this
 commit's patches) and its GDS equals the base below M1. The respin's top
-gives SIGNOFF PASS with 30 checks (2026-12-24-respin-top-7, recorded): the
-patched RTL now registers each cluster's clamp condition in a spare flop
-beside the cluster, which closed the saturation flag's path (-84.9 ps in the
-best of three earlier placements, +21.3 ps worst setup now, on a base path);
-25 spare gates for change b, placement, clock tree, pins and the layers below
-M1 kept (frozen check; GDS comparison of the merged top), equivalent to the
-patched RTL; hold at FF is +0.3 ps, on a scan link. `signoff/pending` is
-empty. The respin stepping's flat timing, an own check, fails by 0.7 ps of
-hold on that link (see "What is closed and what is open").
+gives SIGNOFF PASS with 30 checks (2026-12-24-respin-top-8-signoff,
+recorded): the patched RTL registers each cluster's clamp condition in a
+spare flop beside the cluster, which closed the saturation flag's path
+(-84.9 ps in the best of three earlier placements, +21.0 ps worst setup now,
+on a base path), and a spare buffer lengthens the one top scan link that the
+respin's reroute left short of hold (-0.7 ps in the flat timing of
+respin-top-7; hold at FF is +7.9 ps now); 26 spare gates for change b,
+placement, clock tree, pins and the layers below M1 kept (frozen check; GDS
+comparison of the merged top), equivalent to the patched RTL. The respin
+stepping's flat timing passes (2026-12-24-flat-timing-respin-2).
+`signoff/pending` is empty.
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
 top built with the flow of `c63688e` up to routing and finished through the
 repair stage of `ca2970e` (sixth pass, `runs/2026-12-24-sixth-pass.rst`).
-The respin's top comes from the patches and respin scripts of `a830bcd`
-(`runs/2026-12-24-respin-top-7.rst`). The flow of this commit builds the same
+The respin's top comes from the patches of `a830bcd` and the respin scripts of
+`1a77a9d` (`runs/2026-12-24-respin-top-8.rst`). The flow of this commit builds the same
 databases.
 
 ## Targets and measured results
@@ -58,7 +61,7 @@ path, and every power and IR figure, is an estimate.
 | Core clock, cluster | 909 ps, every mode and corner | +11.6 ps setup, +2.6 ps hold (FF), routed and extracted | `signoff run signoff/nsu_cluster.toml`, fifth pass |
 | Core and fabric clocks, feed | 909 ps and 1250 ps | +23.4 ps setup, +11.8 ps hold | `signoff run signoff/nsu_feed.toml`, fifth pass |
 | Top | as above | +6.5 ps setup (func), +161.8 ps (shift); hold +3.6 ps at FF | `signoff run signoff/conure_nsu.toml` (2026-12-24-top-signoff-6) |
-| Flat timing, every level in place | as above | base: setup +6.5 ps (func), +161.8 ps (shift) at slow; hold +2.6 ps at fast (an SRAM path, estimate), +3.1 ps across the partition edges; respin: setup +17.5 ps, hold -0.7 ps at fast on a top scan link (FAIL) | `make flat-timing` (2026-12-24-flat-timing-6, same figures in the clean-checkout run of `d8ff620`); `make flat-timing-respin` (2026-12-24-flat-timing-respin-1) |
+| Flat timing, every level in place | as above | base: setup +6.5 ps (func), +161.8 ps (shift) at slow; hold +2.6 ps at fast (an SRAM path, estimate), +3.1 ps across the partition edges; respin: setup +17.5 ps (func), +164.9 ps (shift); hold +2.6 ps at fast (an SRAM path, estimate), +2.9 ps across the partition edges | `make flat-timing` (2026-12-24-flat-timing-6, same figures in the clean-checkout run of `d8ff620`); `make flat-timing-respin` (2026-12-24-flat-timing-respin-2) |
 | Throughput | at most 50 cycles a quad at 16 lanes | 48.09 cycles a quad (91.5 Mpixel/s a unit) | `signoff` bench, +test=workload |
 | MAC lanes | 16 planned, 8 accepted | 16 | 2026-12-22-cluster-synth |
 | Cells, cluster / feed / top own | 22,000 / 19,000 / 10,000 (estimates) | 24,603 / 17,269 / 12,912 at synthesis; 28,425 / 20,236 / 17,783 routed with scan, repair and spares; 120,562 in all | `signoff` size; `make layout-check-LEVEL` (fifth pass; top sixth pass) |
@@ -75,9 +78,9 @@ path, and every power and IR figure, is an estimate.
 | Coverage | 90% of lines and branches | 100% and 100% at every level | `signoff` coverage |
 | Mutants | 26 of 30 and 14 of 20 | top 27 of 30, 18 of 20 (sixth pass); cluster 27 of 30, 17 of 20; feed 28 of 30, 18 of 20 | `signoff` mutants (fifth pass; top sixth pass) |
 | Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
-| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 25 (`runs/respin_spares.rst`, from 2026-12-24-respin-top-7) | `make respin-cluster`, `respin-top`, `respin-spares` |
-| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 18 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-7); `make compare-gds` (respin-top-7) |
-| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top PASS (30 checks; setup +21.3 ps, hold +0.3 ps at FF; 2026-12-24-respin-top-7), each in a run of its own | `runs/signoff.csv`; `signoff/pending` is empty |
+| Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 26, one of them the scan link's hold buffer (`runs/respin_spares.rst`, from 2026-12-24-respin-top-8) | `make respin-cluster`, `respin-top`, `respin-spares` |
+| Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 18 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-8); `make compare-gds` (respin-top-8) |
+| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top PASS (30 checks; setup +21.0 ps, hold +7.9 ps at FF; 2026-12-24-respin-top-8-signoff), each in a run of its own | `runs/signoff.csv`; `signoff/pending` is empty |
 
 ## RTL freeze
 
@@ -111,10 +114,16 @@ Closed:
   frozen placement, clock tree, base layers, pins and outline; equivalence
   with the patched RTL synthesized alone), 4 spare gates (change a: 1,
   change b: 3), GDS equal to the base below M1.
-- The respin's top: SIGNOFF PASS with `--record` (2026-12-24-respin-top-7,
-  30 checks: frozen, equivalence with the patched RTL synthesized alone,
-  DRC, LVS, gate simulation, mutants, levels), 25 spare gates for change b,
-  GDS of the merged top equal to the base below M1.
+- The respin's top: SIGNOFF PASS with `--record`
+  (2026-12-24-respin-top-8-signoff, 30 checks: frozen, equivalence with the
+  patched RTL synthesized alone, DRC, LVS, gate simulation, mutants,
+  levels), 26 spare gates for change b, GDS of the merged top equal to the
+  base below M1.
+- Flat timing of the respin stepping (`make flat-timing-respin`,
+  2026-12-24-flat-timing-respin-2): setup +17.5 ps, hold +2.6 ps (an SRAM
+  path, estimate), partition edges +2.9 ps. The scan link
+  `u_distribution/gf_data[77]` to `wb_col[79]/SI`, -0.7 ps after
+  respin-top-7, has a spare buffer (`runs/2026-12-24-respin-top-8.rst`).
 - Own checks, each seen to fail on a bad input: four-state reset simulation
   (`make xprop`), layout checks (`make layout-check-LEVEL`; cluster and feed
   PASS on the fifth pass, the top on the sixth), rounding reserve
@@ -130,7 +139,7 @@ Closed:
   corner in a session of its own, netlist, SPEF SS/TT/FF, SDC func/shift):
   built for the base stepping's three levels (partitions of the fifth pass,
   top of the sixth) and the respin's three levels (the top from
-  2026-12-24-respin-top-7).
+  2026-12-24-respin-top-8).
 
 Open:
 
@@ -144,12 +153,14 @@ Open:
   passed `rq-reserve-respin` and the GDS comparison below M1
   of the cluster and the merged top, and was ended with the session before
   the respin's sign-off runs. Its checkout still held the pending row that
-  respin-top-7 made obsolete, and it had no `flat-timing-respin`. Release 1.0
-  is not made.
+  respin-top-7 made obsolete, and it had no `flat-timing-respin`. The third,
+  `make -j4 release` (every sign-off run with `--release`) from a clean
+  checkout of `1a77a9d`, had not finished when this commit was made.
+  Release 1.0 is not made.
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
   timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
-  top +0.3 ps at FF on a scan link whose wire changed when its signal nets
-  were routed again (2026-12-24-respin-top-7). Setup at the
+  top +7.9 ps at FF alone, +2.6 ps in flat timing (the clusters' SRAM path).
+  Setup at the
   top is +6.5 ps after the repair stage's upsizing (+21.2 ps before it).
 - The top's global route still needs 12 extra iterations. The overflow lies
   in horizontal bands across the feed (`runs/conure_nsu_congestion.png`),
@@ -162,12 +173,10 @@ Open:
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
-- Flat timing of the respin stepping (`make flat-timing-respin`, part of
-  `make respin-checks`) fails: hold -0.7 ps at fast on one top scan link,
-  `u_distribution/gf_data[77]` to `wb_col[79]/SI`, which sign-off reads at
-  +0.3 ps; setup +17.5 ps, partition edges +2.4 ps hold
-  (2026-12-24-flat-timing-respin-1). Fix not made: a spare buffer on the link
-  in the respin script, then the respin top's route and sign-off again.
+- The respin top's hand-off SDC (`flow/scripts/handoff_sdc.tcl`) is written
+  in a session that loads the base cluster's Liberty; the cluster's pins are
+  the same in both steppings, and the SDC names only ports, pins and clocks,
+  but the session is not the respin's own.
 
 ## Layout of the repository
 
@@ -196,6 +205,7 @@ Icarus Verilog and Python 3. Only `signoff`'s verdict counts as sign-off.
 |---|---|
 | `make ci` | the test command: generated files, model checks, `signoff run --only lock,design,bench,coverage` on every level with mutants at the top, the cluster through global placement with the flow's checks, the floorplan and scan-chain check, and `signoff run --early` on every level |
 | `make signoff` | every level of both steppings from its sources to GDS (stages whose inputs kept their content are kept), `signoff run` on each level of both, the project's own checks, the respin's checks and the hand-off views |
+| `make release` | `make signoff` with `--release` on every sign-off run (the release bars: nothing may be open) |
 | `make bench` | every run of the top-level testbench in Verilator |
 | `make cluster-final`, `feed-final`, `top-final` | a level to GDS (`-synth`, `-floorplan`, `-place`, `-cts`, `-route` for earlier stages); `cluster-abstract`, `feed-abstract` write the partitions' views |
 | `make respin-cluster`, `respin-top`, `respin-synth-cluster`, `respin-synth-top`, `respin-spares`, `compare-gds` | the metal-only respin on the routed base databases, the patched RTL synthesized alone for equivalence, the table of spares used, and the layers below M1 against the base |
