@@ -136,6 +136,15 @@ scan-sim-conure_nsu: | build
 	  --chains build/scan/conure_nsu_chains.json --out build/scan/conure_nsu
 scan-selftest: | build
 	tests/scan/run.sh --selftest --out build/scan/selftest
+# the same 13 chains through the respin stepping's netlists (respin cluster and
+# top, base feed): the respin keeps every chain's order and length
+.PHONY: scan-sim-respin
+scan-sim-respin: | build
+	$(PYTHON) scripts/top_chains.py --build $(FLOW_BUILD) --out build/scan/conure_nsu_respin_chains.json
+	tests/scan/run.sh --level conure_nsu --netlist $(FLOW_BUILD)/conure_nsu/results/asap7/conure_nsu/$(RESPIN_VARIANT)/6_final.v \
+	  --netlist $(FLOW_BUILD)/nsu_cluster/results/asap7/nsu_cluster/$(RESPIN_VARIANT)/6_final.v \
+	  --netlist $(call results,nsu_feed)/6_final.v \
+	  --chains build/scan/conure_nsu_respin_chains.json --out build/scan/conure_nsu_respin
 
 # ---------------------------------------------------------------------------
 # make signoff: every level of both steppings from its sources to GDS, then the
@@ -189,7 +198,7 @@ respin-stepping-cluster:
 respin-stepping: | respin-stepping-cluster
 	$(MAKE) respin-top respin-synth-top
 signoff-level-nsu_cluster_respin rq-reserve-respin: | $(SIGNOFF_RESPIN_CLUSTER_DEP)
-signoff-level-conure_nsu_respin respin-spares compare-gds flat-timing-respin: | $(SIGNOFF_RESPIN_DEP)
+signoff-level-conure_nsu_respin respin-spares compare-gds flat-timing-respin scan-sim-respin: | $(SIGNOFF_RESPIN_DEP)
 
 # the committed pad feed points of the top's IR check against its routed database
 .PHONY: pad-sources-check
@@ -210,7 +219,7 @@ respin-all:
 # the respin's own checks: its directed runs, the table of spares used and the
 # layers below M1 against the base stepping, on the cluster and the merged top, and
 # the rounding reserve on the new increment path
-respin-checks: respin-bench respin-spares compare-gds rq-reserve-respin flat-timing-respin
+respin-checks: respin-bench respin-spares compare-gds rq-reserve-respin flat-timing-respin scan-sim-respin
 compare-gds:
 	status=0; \
 	for level in nsu_cluster conure_nsu; do \

@@ -302,4 +302,7 @@ base only on M1 and above (``scripts/compare_gds.py``, run by
 steppings differ in the rounding of every output channel, in bit 4 of the
 status record, and in the Liberty arcs of the cluster's ``eco_out[0]``, which
 the respin drives; the top's ports and their timing budgets are the same. The
-spare cells that the respin uses are listed in ``runs/respin_spares.rst``.
+top's scan chains keep their order and length; one top scan link
+(``u_distribution/wb_col[79]`` scan input) runs through a spare buffer in the
+respin, for hold. The spare cells that the respin uses are listed in
+``runs/respin_spares.rst``.

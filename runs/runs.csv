@@ -72,3 +72,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-respin-top-8,conure_nsu,respin,,,,,0,,,"respin script of 1a77a9d: a spare BUFx2 (spare_g11_bufx2_0) between the link and each top scan input with under 8 ps of hold at fast in the base (one: u_distribution/wb_col[79]/SI, +3.6 ps in the base); 26 spare gates for change b; 52 nets touched; routed from guides with 0 violations (detailed route 81 min at 4 threads); respin_compare: placement, masters and pins unchanged; compare-gds PASS (cluster and merged top)"
 2026-12-24-flat-timing-respin-2,conure_nsu,flat,17.5,,2.6,,,,,"make flat-timing-respin on respin-top-8: PASS; setup +17.5 ps func +164.9 ps shift at slow; hold +2.6 ps at fast (SRAM path inside the clusters, estimate), +9.6 ps at slow; partition edges hold +2.9 ps"
 2026-12-24-respin-top-8-signoff,conure_nsu,respin,21.0,,7.9,,0,2530.2,,"signoff run signoff/conure_nsu_respin.toml --record: SIGNOFF PASS, 30 checks; setup +21.0 ps SS, hold +7.9 ps FF (u_feed/wb_col[91] to u_distribution/wb_col[91]); slew 319 ps; IR 1.81%; power 93.39 mW (estimates); handoff-respin-conure_nsu built"
+2026-12-24-scan-sim-respin-1,conure_nsu,respin,,,,,,,,"make scan-sim-respin (new target) on respin-top-8 with the respin cluster and base feed: SCAN SHIFT PASS, 13 chains, every length as in the base (1557/1558 x8, 1166 x2, 1048, 1748, 508)"

@@ -124,6 +124,10 @@ Closed:
   path, estimate), partition edges +2.9 ps. The scan link
   `u_distribution/gf_data[77]` to `wb_col[79]/SI`, -0.7 ps after
   respin-top-7, has a spare buffer (`runs/2026-12-24-respin-top-8.rst`).
+- Scan shift of the respin stepping (`make scan-sim-respin`, part of
+  `make respin-checks` since `1a77a9d`'s successor): all 13 chains shift
+  through the respin cluster and top with the base feed, every length as in
+  the base (run on the respin-top-8 databases).
 - Own checks, each seen to fail on a bad input: four-state reset simulation
   (`make xprop`), layout checks (`make layout-check-LEVEL`; cluster and feed
   PASS on the fifth pass, the top on the sixth), rounding reserve
@@ -211,6 +215,6 @@ Icarus Verilog and Python 3. Only `signoff`'s verdict counts as sign-off.
 | `make respin-cluster`, `respin-top`, `respin-synth-cluster`, `respin-synth-top`, `respin-spares`, `compare-gds` | the metal-only respin on the routed base databases, the patched RTL synthesized alone for equivalence, the table of spares used, and the layers below M1 against the base |
 | `make handoff` | GDS, LEF, Liberty SS/TT/FF, netlist, SPEF per corner and SDC per mode of every level of both steppings, under `build/handoff/` |
 | `make respin-bench` | the respin's patches in `eco/` applied to a copy of the sources, with the model, the cluster unit bench and the testbench on it (`respin-selftest` shows them failing on the base RTL) |
-| `make xprop`, `layout-check-LEVEL`, `rq-reserve`, `scan-sim-LEVEL`, `flat-timing` | the project's own checks (`scripts-selftest`, `scan-selftest` show them failing on bad inputs) |
+| `make xprop`, `layout-check-LEVEL`, `rq-reserve`, `scan-sim-LEVEL`, `flat-timing`; `rq-reserve-respin`, `scan-sim-respin`, `flat-timing-respin` on the respin stepping | the project's own checks (`scripts-selftest`, `scan-selftest` show them failing on bad inputs) |
 
 `build/` holds every generated file and may be a link to a cache folder.
