@@ -21,7 +21,9 @@ handoff_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
 
 # the top's block libraries of one corner: $(1) SS, TT or FF, $(2) cluster variant
 
-# $(1): stepping (base, respin), $(2): level, $(3): its flow variant, $(4): its sign-off name
+# $(1): stepping (base, respin), $(2): level, $(3): its flow variant, $(4): its sign-off name.
+# The respin top's SDC is written in a session with the respin cluster's views,
+# as its flow has them (RESPIN_TOP_VIEWS).
 define handoff_level
 .PHONY: handoff-$(1)-$(2)
 handoff-$(1)-$(2):
@@ -30,7 +32,7 @@ handoff-$(1)-$(2):
 	cp $(call handoff_results,$(2),$(3))/6_final.gds $(HANDOFF)/$(1)/$(2)/$(2).gds
 	cp $(call handoff_results,$(2),$(3))/6_final.v $(HANDOFF)/$(1)/$(2)/$(2).v
 	set -e; for mode in func shift; do \
-	  $(call handoff_orfs,$(2),$(3)) NSU_HANDOFF_MODE=$$$$mode NSU_HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(2)/$(2)_$$$$mode.sdc \
+	  $(call handoff_orfs,$(2),$(3)) $(if $(filter respin-conure_nsu,$(1)-$(2)),$(RESPIN_TOP_VIEWS)) NSU_HANDOFF_MODE=$$$$mode NSU_HANDOFF_SDC=$(CURDIR)/$(HANDOFF)/$(1)/$(2)/$(2)_$$$$mode.sdc \
 	    run RUN_SCRIPT=$(CURDIR)/flow/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_sdc_$$$$mode; \
 	done
 	set -e; spef=build/signoff/$(4)/parasitics; ls $$$$spef/*.spef > /dev/null; \

@@ -125,7 +125,7 @@ Closed:
   `u_distribution/gf_data[77]` to `wb_col[79]/SI`, -0.7 ps after
   respin-top-7, has a spare buffer (`runs/2026-12-24-respin-top-8.rst`).
 - Scan shift of the respin stepping (`make scan-sim-respin`, part of
-  `make respin-checks` since `1a77a9d`'s successor): all 13 chains shift
+  `make respin-checks` from `4118f5b` on): all 13 chains shift
   through the respin cluster and top with the base feed, every length as in
   the base (run on the respin-top-8 databases).
 - Own checks, each seen to fail on a bad input: four-state reset simulation
@@ -143,7 +143,10 @@ Closed:
   corner in a session of its own, netlist, SPEF SS/TT/FF, SDC func/shift):
   built for the base stepping's three levels (partitions of the fifth pass,
   top of the sixth) and the respin's three levels (the top from
-  2026-12-24-respin-top-8).
+  2026-12-24-respin-top-8). The respin top's SDC is written in a session
+  with the respin cluster's views (up to `4118f5b` it loaded the base
+  cluster's Liberty; both write the same SDC files, compared byte for byte on
+  respin-top-8).
 
 Open:
 
@@ -177,10 +180,6 @@ Open:
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
-- The respin top's hand-off SDC (`flow/scripts/handoff_sdc.tcl`) is written
-  in a session that loads the base cluster's Liberty; the cluster's pins are
-  the same in both steppings, and the SDC names only ports, pins and clocks,
-  but the session is not the respin's own.
 
 ## Layout of the repository
 
