@@ -162,8 +162,11 @@ Open:
   the respin's sign-off runs. Its checkout still held the pending row that
   respin-top-7 made obsolete, and it had no `flat-timing-respin`. The third,
   `make -j4 release` (every sign-off run with `--release`) from a clean
-  checkout of `1a77a9d`, had not finished when this commit was made.
-  Release 1.0 is not made.
+  checkout of `1a77a9d`, had given SIGNOFF PASS with the release bars at
+  nsu_cluster, nsu_feed, conure_nsu and nsu_cluster_respin, and passed every
+  own and respin check, when this commit was made; its conure_nsu_respin run
+  and the hand-off views were still running
+  (`runs/2026-12-24-clean-release.rst`). Release 1.0 is not made.
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
   timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
   top +7.9 ps at FF alone, +2.6 ps in flat timing (the clusters' SRAM path).
