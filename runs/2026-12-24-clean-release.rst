@@ -14,7 +14,9 @@ Timeline
 - respin cluster 17:10 to 17:44 (same router violation counts as the working
   build's respin-cluster-5), respin top 17:44 to 19:15 (routed from guides,
   0 violations; its netlist and DEF byte-identical to respin-top-8)
-- sign-off runs with ``--release``, 4 jobs each, beside the respin stepping
+- sign-off runs with ``--release``, 4 jobs each, beside the respin stepping;
+  conure_nsu_respin 19:16 to 20:29 wall clock with the others done
+- hand-off views of both steppings, to 20:29; the make ended with no error
 
 Results
 -------
@@ -32,6 +34,13 @@ Results
      - SIGNOFF PASS, 30 checks; setup +6.5 ps, hold +3.6 ps; record passes
    * - ``signoff run --release signoff/nsu_cluster_respin.toml``
      - SIGNOFF PASS, 30 checks; setup +11.1 ps, hold +2.6 ps; record passes
+   * - ``signoff run --release signoff/conure_nsu_respin.toml``
+     - SIGNOFF PASS, 31 checks (record included); setup +21.0 ps, hold +7.9 ps;
+       power 93.39 mW (estimate); record passes
+   * - ``make handoff``
+     - 11 views for each level of both steppings (GDS, LEF, netlist, Liberty
+       and SPEF at SS, TT and FF, SDC func and shift); the respin top's SDC
+       files are byte-identical to those of the working checkout's newer rule
    * - own checks of the base stepping
      - pad feed points equal the committed file; scripts' self-tests (37
        cases), scan self-test; four-state reset simulation PASS; layout

@@ -73,4 +73,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-flat-timing-respin-2,conure_nsu,flat,17.5,,2.6,,,,,"make flat-timing-respin on respin-top-8: PASS; setup +17.5 ps func +164.9 ps shift at slow; hold +2.6 ps at fast (SRAM path inside the clusters, estimate), +9.6 ps at slow; partition edges hold +2.9 ps"
 2026-12-24-respin-top-8-signoff,conure_nsu,respin,21.0,,7.9,,0,2530.2,,"signoff run signoff/conure_nsu_respin.toml --record: SIGNOFF PASS, 30 checks; setup +21.0 ps SS, hold +7.9 ps FF (u_feed/wb_col[91] to u_distribution/wb_col[91]); slew 319 ps; IR 1.81%; power 93.39 mW (estimates); handoff-respin-conure_nsu built"
 2026-12-24-scan-sim-respin-1,conure_nsu,respin,,,,,,,,"make scan-sim-respin (new target) on respin-top-8 with the respin cluster and base feed: SCAN SHIFT PASS, 13 chains, every length as in the base (1557/1558 x8, 1166 x2, 1048, 1748, 508)"
-2026-12-24-clean-release-3,all,signoff,,,,,,,,"make -j4 release from a clean checkout of 1a77a9d (empty build and HOME), in progress at this row: SIGNOFF PASS with --release at nsu_cluster (+11.6/+2.6 ps), nsu_feed (+23.4/+11.8), conure_nsu (30 checks, +6.5/+3.6), nsu_cluster_respin (30 checks, +11.1/+2.6), record passing at each; own and respin checks pass (flat timing base +6.5/+2.6s/edges +3.1, respin +17.5/+2.6s/edges +2.9; compare-gds PASS; spares table identical to the committed one); respin top netlist and DEF byte-identical to respin-top-8"
+2026-12-24-clean-release-3,all,signoff,6.5,,2.6,,,,,"make -j4 release from a clean checkout of 1a77a9d (empty build and HOME), 14:11 to 20:29 UTC: SIGNOFF PASS with --release at nsu_cluster (+11.6/+2.6 ps), nsu_feed (+23.4/+11.8), conure_nsu (30 checks, +6.5/+3.6), nsu_cluster_respin (30 checks, +11.1/+2.6), conure_nsu_respin (31 checks, +21.0/+7.9), record passing at each; own and respin checks pass (flat timing base +6.5/+2.6s/edges +3.1, respin +17.5/+2.6s/edges +2.9; compare-gds PASS; spares table identical to the committed one); respin top netlist and DEF byte-identical to respin-top-8; hand-off views of both steppings built"

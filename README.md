@@ -11,36 +11,21 @@ a 2x2 quad) and the top `conure_nsu`, with twelve 256x128 SRAMs.
 
 ![conure_nsu routed: four lane clusters, the feed (middle, south), the keep-out (pink), the color SRAMs (east) and the top's own cells in the channels](runs/conure_nsu_routed.png)
 
-**Status: the base stepping is signed off from a clean checkout; the respin
-stepping gives SIGNOFF PASS at each level in runs of its own and passes its
-own checks, flat timing included, but not yet in one clean-checkout run, and
-release 1.0 is not made.** `make -j3 signoff`
-from a clean checkout of `d8ff620` (empty build folder and HOME) rebuilt the
-three base levels from their sources and gave SIGNOFF PASS at each, with
-`record` passing against `runs/signoff.csv`, and passed every own check of
-the base stepping (four-state reset simulation, layout checks, rounding
-reserve, scan shift of every chain, flat timing with the figures below, pad
-feed points, the scripts' self-tests); the same run built the respin
-stepping and passed its GDS comparison, and the session ended it before the
-respin's sign-off runs. Both partitions give SIGNOFF PASS on the fifth pass (runs `nsu_cluster` and
-`nsu_feed` of 2026-12-23), and the top gives SIGNOFF PASS with 29 checks on
-the sixth pass (2026-12-24-top-signoff-6); all three are recorded in
-`runs/signoff.csv`. Flat timing of the routed hierarchy passes
-(2026-12-24-flat-timing-6), and so do the own checks run on these databases
-(layout checks, scan shift of all 13 top chains, pad feed points, rounding
-reserve). The respin's cluster gives SIGNOFF PASS (recorded again on this
-commit's patches) and its GDS equals the base below M1. The respin's top
-gives SIGNOFF PASS with 30 checks (2026-12-24-respin-top-8-signoff,
-recorded): the patched RTL registers each cluster's clamp condition in a
-spare flop beside the cluster, which closed the saturation flag's path
-(-84.9 ps in the best of three earlier placements, +21.0 ps worst setup now,
-on a base path), and a spare buffer lengthens the one top scan link that the
-respin's reroute left short of hold (-0.7 ps in the flat timing of
-respin-top-7; hold at FF is +7.9 ps now); 26 spare gates for change b,
-placement, clock tree, pins and the layers below M1 kept (frozen check; GDS
-comparison of the merged top), equivalent to the patched RTL. The respin
-stepping's flat timing passes (2026-12-24-flat-timing-respin-2).
-`signoff/pending` is empty.
+**Status: release 1.0. Both steppings are signed off from one clean
+checkout.** `make -j4 release` (`make signoff` with `--release` on every
+sign-off run) from a clean checkout of `1a77a9d`, with an empty build folder
+and HOME, rebuilt every level of both steppings from its sources and gave
+SIGNOFF PASS with the release bars at all five configurations (nsu_cluster,
+nsu_feed, conure_nsu, nsu_cluster_respin, conure_nsu_respin), each with
+`record` passing against `runs/signoff.csv`; every own check and respin
+check passed in the same run, and it built the hand-off views of both
+steppings (`runs/2026-12-24-clean-release.rst`, run
+2026-12-24-clean-release-3). The respin changes the requantizer's rounding
+to half to even and adds the sticky saturation flag in bit 4 of the status
+record, on spare cells only (cluster 1 + 3 spare gates, top 26), with
+placement, clock tree, pins and every layer below M1 unchanged (frozen check,
+GDS comparison of the cluster and the merged top). `signoff/pending` is
+empty.
 
 The figures below come from the RTL of `827ae54`, the partitions built with
 the flow of `4c945ae` (fifth pass, `runs/2026-12-23-fifth-pass.rst`) and the
@@ -49,6 +34,41 @@ repair stage of `ca2970e` (sixth pass, `runs/2026-12-24-sixth-pass.rst`).
 The respin's top comes from the patches of `a830bcd` and the respin scripts of
 `1a77a9d` (`runs/2026-12-24-respin-top-8.rst`). The flow of this commit builds the same
 databases.
+
+## Release 1.0
+
+Release 1.0 is the commit that marks it in this README; its sources, flow and
+sign-off configurations are those of `1a77a9d`, on which the release run
+ran (`make -j4 release` from a clean checkout, 2026-12-24-clean-release-3,
+`runs/2026-12-24-clean-release.rst`). The commits after `1a77a9d` change records and documents, add
+`make scan-sim-respin` (run on the release run's databases: 13 chains pass)
+and write the respin top's hand-off SDC in a session with the respin
+cluster's views (the same SDC files, byte for byte).
+
+Signed off, each by `signoff run --release` in the release run (SIGNOFF
+PASS):
+
+| Configuration | Checks | Setup | Hold |
+|---|---|---|---|
+| nsu_cluster | 29 | +11.6 ps | +2.6 ps |
+| nsu_feed | 29 | +23.4 ps | +11.8 ps |
+| conure_nsu | 30 | +6.5 ps | +3.6 ps |
+| nsu_cluster_respin | 30 | +11.1 ps | +2.6 ps |
+| conure_nsu_respin | 31 | +21.0 ps | +7.9 ps |
+
+Passed in the same run: four-state reset simulation, layout checks of the
+three levels, rounding reserve of both steppings, scan shift (2, 3 and 13
+chains), flat timing of both steppings, pad feed points, the scripts'
+self-tests, the respin's directed runs, the table of spares (byte-identical
+to the committed one) and the GDS comparison below M1.
+
+Not signed off, or resting on estimates:
+
+- every figure on an SRAM path, and every power and IR figure, rests on the
+  SRAM's typical-only timing view and is an estimate;
+- hold margins are thin (+2.6 to +3.6 ps at FF at three configurations);
+- the top's global route needs 12 extra iterations (cause read, not fixed);
+- mutants caught only by the unit benches count as survivors in sign-off.
 
 ## Targets and measured results
 
@@ -80,7 +100,7 @@ path, and every power and IR figure, is an estimate.
 | Top global route | no extra iterations | 12 extra iterations to zero overflow (`runs/conure_nsu_congestion.png`) | 2026-12-24-top-route-7 |
 | Respin spares | at most 30 a change and level | cluster: change (a) 1, change (b) 3; top: change (b) 26, one of them the scan link's hold buffer (`runs/respin_spares.rst`, from 2026-12-24-respin-top-8) | `make respin-cluster`, `respin-top`, `respin-spares` |
 | Respin layers | only M1 and above change | cluster and top: frozen placement, clock tree, base layers, pins and outline unchanged; GDS equal to the base on all 17 layers below M1 (cluster) and on all 18 layers below M1 of the merged top | `signoff run signoff/nsu_cluster_respin.toml`, `conure_nsu_respin.toml` (frozen, respin-top-8); `make compare-gds` (respin-top-8) |
-| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS (recorded again), top PASS (30 checks; setup +21.0 ps, hold +7.9 ps at FF; 2026-12-24-respin-top-8-signoff), each in a run of its own | `runs/signoff.csv`; `signoff/pending` is empty |
+| Sign-off | SIGNOFF PASS at every level of both steppings | base: cluster, feed and top PASS; respin: cluster PASS, top PASS (setup +21.0 ps, hold +7.9 ps at FF); all five with `--release` in one clean-checkout run of `1a77a9d` | `make release`, 2026-12-24-clean-release-3 (`runs/2026-12-24-clean-release.rst`); `runs/signoff.csv`; `signoff/pending` is empty |
 
 ## RTL freeze
 
@@ -147,26 +167,16 @@ Closed:
   with the respin cluster's views (up to `4118f5b` it loaded the base
   cluster's Liberty; both write the same SDC files, compared byte for byte on
   respin-top-8).
+- Release 1.0: `make -j4 release` from a clean checkout of `1a77a9d`
+  (2026-12-24-clean-release-3) gave SIGNOFF PASS with the release bars at
+  all five configurations and passed every own and respin check; the respin
+  top it built is byte-identical (netlist, DEF) to respin-top-8. Earlier
+  clean runs: `a830bcd` stopped in both partitions' floorplan (ORFS's make
+  ran its rules in parallel; now `-j1`); `d8ff620` passed the base stepping
+  and was ended with its session before the respin's sign-off runs.
 
 Open:
 
-- One `make signoff` from a clean checkout with both steppings, which
-  release 1.0 needs. The first try, from `a830bcd`, stopped in both
-  partitions' floorplan (ORFS's make ran its rules in parallel under
-  `make -j3`); the flow now runs it with `-j1`. The second, from `d8ff620`,
-  passed the base stepping in full (above); it also built the respin
-  stepping (cluster 1 + 3 spare gates, top 25, the top routed again with 0
-  violations; its table of spares equal to `runs/respin_spares.rst`) and
-  passed `rq-reserve-respin` and the GDS comparison below M1
-  of the cluster and the merged top, and was ended with the session before
-  the respin's sign-off runs. Its checkout still held the pending row that
-  respin-top-7 made obsolete, and it had no `flat-timing-respin`. The third,
-  `make -j4 release` (every sign-off run with `--release`) from a clean
-  checkout of `1a77a9d`, had given SIGNOFF PASS with the release bars at
-  nsu_cluster, nsu_feed, conure_nsu and nsu_cluster_respin, and passed every
-  own and respin check, when this commit was made; its conure_nsu_respin run
-  and the hand-off views were still running
-  (`runs/2026-12-24-clean-release.rst`). Release 1.0 is not made.
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
   timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
   top +7.9 ps at FF alone, +2.6 ps in flat timing (the clusters' SRAM path).
