@@ -73,8 +73,10 @@ Clocks
      - 8 ps
      - Through the same two ports
 
-The unit needs no phase or frequency relation between the two clocks. Every
-crossing inside it is an asynchronous FIFO or a synchronized handshake.
+Outside a reset the unit needs no phase or frequency relation between the two
+clocks, and either clock may stop or change its frequency. Every crossing
+inside it is an asynchronous FIFO or a synchronized handshake. During a reset
+the core_clk period must be at most three fab_clk periods (see Resets).
 The stream and AXI ports are timed on fab_clk, with 450 ps for the stream and
 560 ps for AXI4, in and out, counted from the mean clock arrival at the unit's
 port registers. The SDC of the hand-off gives these budgets.
@@ -92,11 +94,13 @@ Resets
 ``core_rst_n`` and ``fab_rst_n`` are active low and may be asserted
 asynchronously. The unit releases them through its own synchronizers.
 
-- Each reset must stay low for at least 16 fab_clk cycles (20 ns), alone or
-  together. A shorter pulse may be missed.
-- Both clocks must run during a reset and until the unit has left it, because
-  every flop has a synchronous reset and the release is a handshake between
-  the two clock domains.
+- Each reset must stay low for at least 16 fab_clk cycles, alone or together.
+  A shorter pulse may be missed.
+- Both clocks must run during a reset and until the unit has left it, with the
+  core_clk period at most three fab_clk periods (3.75 ns at the nominal
+  fab_clk). Every flop has a synchronous reset, the release is a handshake
+  between the two clock domains, and the drain waits a fixed four fab_clk
+  cycles for the core's last write.
 - The resets may come in any order. A fab reset resets the whole unit, weights
   included, and abandons any outstanding AXI transaction, since the L2 port is
   reset with it.
@@ -108,7 +112,8 @@ asynchronously. The unit releases them through its own synchronizers.
 - After a core reset the unit discards the rest of a stream packet that the
   reset cut, up to its ``tlast``. The rasterizer therefore finishes such a
   packet, or the beats of the next packet are discarded with it.
-- Tiles whose status record had not been written before a reset are lost.
+- Tiles whose status record was not raised before a reset, or went out in the
+  drain with ``WSTRB`` zero, are lost.
   Configuration packets must be sent again after either reset, because the
   weights are reset too.
 
@@ -231,7 +236,9 @@ In shift mode ``test_mode`` and ``scan_en`` are 1, and both clock ports are
 driven by the tester at 10 ns. Scan ports have 2.0 ns of input and output delay
 in shift. Each chain stays in one clock domain and one level, so it has no
 lockup latch. In functional mode the chip must hold ``test_mode`` and
-``scan_en`` at 0.
+``scan_en`` at 0. Shift mode may start at power-up without a reset. Before
+functional use both resets are applied, and ``test_mode`` and ``scan_en`` may
+fall before or during them.
 The chains are stitched by location after placement; their order is written
 with each level's build (``scan_chains.json``) and flushed end to end by
 ``make scan-sim-LEVEL``. The cluster's chains hold 1,557 and 1,558 flops, the

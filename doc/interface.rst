@@ -75,7 +75,8 @@ Top-level ports
      - shift clocks
      - Scan chains (see Scan chains)
 
-The two clocks are asynchronous and the unit assumes no ratio between them. The
+The two clocks are asynchronous. Outside a reset the unit assumes no ratio
+between them, and either clock may stop or change its frequency. The
 throughput figures hold at the nominal frequencies.
 
 The AXI4 attributes that are not ports take fixed values: AWSIZE is 16 bytes,
@@ -239,14 +240,16 @@ A good tile is written as 16 bursts of 16 beats (AWLEN 15) at out_addr +
 bytes 4k to 4k+3 of the beat are R, G, B and opacity of position k. WSTRB is all
 ones. The bursts' AW requests may run ahead of their data.
 
-After all 16 write responses of the tile have returned, the status record is
-written as one beat (AWLEN 0, WSTRB all ones) at stat_addr x 16. A tile that
-failed a parser check is not computed and writes no bursts, only its record.
-Tiles retire, and records are written, in stream order. The unit writes one
-tile at a time: a tile's first burst (or its record, for a bad tile) is issued
-only after the previous tile's record has had its write response. A response
-other than OKAY (BRESP not 0) sets error bit 3; the record's own response is
-not reported anywhere.
+The status record is written as one beat (AWLEN 0, WSTRB all ones) at
+stat_addr x 16. Its AWVALID and WVALID are raised only after all 16 write
+responses of the tile have returned. A tile that failed a parser check is not
+computed and writes no bursts, only its record. A long tile packet's record
+may be written before its tlast. Tiles retire, and records are written, in
+stream order. The unit writes one tile at a time: neither the AWVALID nor the
+first WVALID of a tile's first burst (or of its record, for a bad tile) is
+raised before the previous tile's record has had its write response. A
+response other than OKAY (BRESP not 0) sets error bit 3; the record's own
+response is not reported anywhere.
 
 .. list-table:: Status record
    :header-rows: 1
@@ -426,11 +429,16 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously. Both clocks must run
-during a reset and until the unit has left it, because the release sequence
-steps through both clock domains. Their minimum length is
-16 fab_clk cycles (20 ns) each, alone or together; a shorter pulse may be missed.
+during a reset and until the unit has left it, with the core_clk period at
+most three fab_clk periods, because the release sequence steps through both
+clock domains and the drain waits a fixed four fab_clk cycles for the core's
+last write. Their minimum length is 16 fab_clk cycles each, at any core_clk
+period within that limit, alone or together; a shorter pulse may be missed.
 All AXI valids, s_axis_tready and m_axi_bready are low from the first fab_clk
 edge of a fab reset and stay low until the unit is out of reset.
+s_axis_tready rises at most 20 fab_clk cycles plus 8 core_clk cycles after the
+reset ends, or, for a core reset alone, after the later of core_rst_n rising
+and the drain's last write response.
 
 **Fab reset** (fab_rst_n low, with or without core_rst_n): the whole unit is
 reset, weights and view registers included. Outstanding AXI transactions are
@@ -443,13 +451,14 @@ taken as a new packet.
 at once, weights, loaded bits and view registers included. The fab side then
 drains:
 
-- s_axis_tready falls within 4 fab_clk edges of core_rst_n falling and is held
+- s_axis_tready falls within 5 fab_clk edges of core_rst_n falling and is held
   low. Beats accepted in that window belong to the packet that the reset cuts.
 - Every AXI burst whose AWVALID was raised completes: beats whose data had
   reached the fab side are sent as they were, the rest with WSTRB zero (data
-  zero), WLAST on the 16th beat. An AWVALID that is raised stays raised until
-  AWREADY. AW requests not yet raised are dropped.
-- m_axi_bready stays high until every burst raised has had its response.
+  zero), WLAST on the burst's last beat. An AWVALID that is raised stays raised
+  until AWREADY. AW requests not raised before s_axis_tready falls are dropped.
+- From the edge on which s_axis_tready falls, m_axi_bready is high until every
+  raised burst has had its response.
 
 Then both halves of every clock crossing are reset together, and the core
 domain is released once core_rst_n is high. Its release is therefore late by
@@ -458,8 +467,8 @@ stream packet was cut by the reset (a beat of it was accepted before the reset
 and its tlast was not), its remaining beats are accepted and discarded up to and
 including tlast; the next packet is taken normally.
 
-Tiles whose record had not been written before a reset are lost, and are not
-retired afterwards.
+Tiles whose status record was not raised before a reset, or went out in the
+drain with WSTRB zero, are lost, and are not retired afterwards.
 
 Scan chains
 -----------
@@ -488,6 +497,8 @@ Scan chains
 
 In shift mode test_mode and scan_en are 1 and both clocks come from the tester
 at 10 ns. Chains are stitched after synthesis; the RTL ties scan_out low.
+Shift mode may start at power-up without a reset. Before functional use both
+resets are applied, and test_mode and scan_en may fall before or during them.
 
 Partition ports
 ---------------

@@ -205,9 +205,11 @@ prints the figures ``quad_cycles`` and ``lanes``, and the top's sign-off goal
 holds ``quad_cycles`` x ``lanes`` / 16 to at most 50.
 
 The links are far from full. A tile takes 12,311 / 1.1 GHz = 11.2 us to
-compute, which is 8,950 fab_clk cycles. Its stream packet takes 769 of them
-(8.6%) and its output takes 16 x 16 + 1 = 257 beats (2.9%). The feed writes
-1024 G-buffer records a tile, one a cycle, in 8.3% of the core cycles.
+compute, which is 8,950 fab_clk cycles. Its stream packet takes about 771 of
+them (8.6%), because the ingress holds the stream for two or three cycles while
+the parser starts the tile. Its output takes 16 x 16 + 1 = 257 beats (2.9%).
+The feed writes 1024 G-buffer records a tile, one a cycle, in 8.3% of the core
+cycles.
 
 A tile starts only when its G-buffer bank is full, its network is loaded and a
 color buffer is free. Once started, it runs to the end at this rate.
@@ -552,12 +554,18 @@ one. For example, with the AXI FIFO's core write pointer at 0 and the fab read
 pointer still at 5, the fab side would see the FIFO as not empty and send stale
 words to the L2 with their strobes set.
 
-The fab side learns of the reset through a synchronizer and then drains:
+The fab side learns of the reset through a synchronizer. The core can still
+push one word into the AW or the W crossing FIFO on its first core_clk edge in
+reset, because the flush's valids have a synchronous reset. The fab side
+therefore waits four fab_clk cycles for that word before it fills the open
+burst, and the core_clk period must be at most three fab_clk periods during a
+reset (see the Conure-NSU interface, Resets). A later word would go out as the
+next beat of the burst. The fab side then drains:
 
 - It holds ``s_axis_tready`` low.
 - It completes every AXI burst whose ``AWVALID`` it has raised. Beats whose data
   had reached the FIFO are sent as they were, and the rest with ``WSTRB`` zero,
-  ending with ``WLAST`` on the 16th beat.
+  ending with ``WLAST`` on the burst's last beat.
 - It keeps ``m_axi_bready`` high until every raised burst has had its response.
 
 When the drain is done, both halves of every crossing FIFO are reset together.
@@ -575,14 +583,15 @@ it is. After the core is released and ``s_axis_tready`` rises, the beats of
 the cut packet are accepted and discarded up to and including its ``tlast``,
 and the next packet is parsed normally.
 
-Tiles whose status record had not been written before a reset are lost. The
-tile sequence number in the status record counts again from 0.
+Tiles whose status record was not raised before a reset, or went out in the
+drain with ``WSTRB`` zero, are lost. The tile sequence number in the status
+record counts again from 0.
 
 Minimum length
 ~~~~~~~~~~~~~~
 
-The minimum of 16 fab_clk cycles (20 ns, 22 core_clk cycles) is a first
-estimate. Within the pulse these steps must complete:
+The minimum of 16 fab_clk cycles (20 ns, or 22 core_clk cycles at the nominal
+clocks) is a first estimate. Within the pulse these steps must complete:
 
 - The reset reaches every flop of its domain through the synchronizer and the
   registered reset tree.

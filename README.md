@@ -40,10 +40,13 @@ databases.
 Release 1.0 is the commit that marks it in this README; its sources, flow and
 sign-off configurations are those of `1a77a9d`, on which the release run
 ran (`make -j4 release` from a clean checkout, 2026-12-24-clean-release-3,
-`runs/2026-12-24-clean-release.rst`). The commits after `1a77a9d` change records and documents, add
-`make scan-sim-respin` (run on the release run's databases: 13 chains pass)
-and write the respin top's hand-off SDC in a session with the respin
-cluster's views (the same SDC files, byte for byte).
+`runs/2026-12-24-clean-release.rst`). The commits after `1a77a9d` change
+records and documents, add `make scan-sim-respin` (run on the release run's
+databases: 13 chains pass) and write the respin top's hand-off SDC in a
+session with the respin cluster's views (the same SDC files, byte for byte).
+After the release, the documents' reset and stream rules were corrected
+without a design change (`runs/2026-12-25-reset-documents.rst`): the core_clk
+period must be at most three fab_clk periods while a reset lasts.
 
 Signed off, each by `signoff run --release` in the release run (SIGNOFF
 PASS):
@@ -67,7 +70,12 @@ Not signed off, or resting on estimates:
 - every figure on an SRAM path, and every power and IR figure, rests on the
   SRAM's typical-only timing view and is an estimate;
 - hold margins are thin (+2.6 to +3.6 ps at FF at three configurations);
+- during a reset the core_clk period must be at most three fab_clk periods
+  (a rule of the integration; the design has no fix for it);
 - the top's global route needs 12 extra iterations (cause read, not fixed);
+- the testbench reports a false error on a long tile packet into an idle
+  unit, and an RTL assertion stops shift-mode simulations from a random
+  power-up state;
 - mutants caught only by the unit benches count as survivors in sign-off.
 
 ## Targets and measured results
@@ -175,8 +183,24 @@ Closed:
   ran its rules in parallel; now `-j1`); `d8ff620` passed the base stepping
   and was ended with its session before the respin's sign-off runs.
 
+- Reset and stream rules of the documents, corrected after release 1.0 with
+  the design unchanged: the core_clk limit during a reset, s_axis_tready
+  within 5 fab_clk edges of core_rst_n falling, the drain's AW, bready and
+  WLAST rules, lost tiles, the release time (at most 20 fab_clk plus 8
+  core_clk cycles), the reset length at other clocks, the stream packet time
+  (about 771 fab_clk cycles), the output order and leaving shift mode.
+  Directed runs of a scratch copy of the testbench gave the figures
+  (`runs/2026-12-25-reset-documents.rst`); that copy is not in the
+  repository.
+
 Open:
 
+- The core_clk period must be at most three fab_clk periods during a reset,
+  because the drain waits a fixed four fab_clk cycles for the core's last
+  write; with a slower core_clk a late word went out as the next beat of the
+  burst (from 5.4 fab_clk periods on in `runs/2026-12-25-reset-documents.rst`).
+  The documents state the limit; a drain that waits for an acknowledge from
+  the core would lift it (not done: the design stays that of release 1.0).
 - Hold margins are thin: the top +3.6 ps at FF alone, +2.6 ps in flat
   timing (an SRAM path, an estimate); the cluster +2.6 ps alone; the respin
   top +7.9 ps at FF alone, +2.6 ps in flat timing (the clusters' SRAM path).
@@ -190,6 +214,15 @@ Open:
   `u_quad_collector` (`runs/2026-12-24-sixth-pass.rst`). The cause is not
   fixed (a copy of the broadcast registers on each side of the feed, or M8
   for signals over the partitions, not tried).
+- The top-level testbench expects a tile's status record only after the
+  packet's `tlast`, so a long tile packet into an idle unit, whose record may
+  come first, is reported as a false error; no committed run sends one
+  (`+test=packets` queues its long tile behind others).
+- The immediate assertion in `nsu_cluster` that a G-buffer bank is never
+  filled and read in one cycle is guarded by the core resets alone, so an RTL
+  simulation of shift mode from a random power-up state stops on it (15 of
+  30 scratch runs); it checks nothing in hardware
+  (`runs/2026-12-25-reset-documents.rst`).
 - Mutants caught only by the project's unit benches (cluster 22, 104, 106;
   top 90, 106; feed 102) still count as survivors in sign-off, whose bench
   is the top-level testbench.
