@@ -112,8 +112,10 @@ asynchronously. The unit releases them through its own synchronizers.
 - After a core reset the unit discards the rest of a stream packet that the
   reset cut, up to its ``tlast``. The rasterizer therefore finishes such a
   packet, or the beats of the next packet are discarded with it.
-- Tiles whose status record was not raised before a reset, or went out in the
-  drain with ``WSTRB`` zero, are lost.
+- A fab reset loses every tile whose status record had not been written. A
+  core reset alone loses every tile whose status record was not raised within
+  4 fab_clk edges of ``core_rst_n`` falling, or went out in the drain with
+  ``WSTRB`` zero.
   Configuration packets must be sent again after either reset, because the
   weights are reset too.
 

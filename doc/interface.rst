@@ -456,9 +456,10 @@ drains:
 - Every AXI burst whose AWVALID was raised completes: beats whose data had
   reached the fab side are sent as they were, the rest with WSTRB zero (data
   zero), WLAST on the burst's last beat. An AWVALID that is raised stays raised
-  until AWREADY. AW requests not raised before s_axis_tready falls are dropped.
-- From the edge on which s_axis_tready falls, m_axi_bready is high until every
-  raised burst has had its response.
+  until AWREADY. AW requests not raised within 4 fab_clk edges of core_rst_n
+  falling are dropped.
+- From the 5th fab_clk edge after core_rst_n falls, m_axi_bready is high until
+  every raised burst has had its response.
 
 Then both halves of every clock crossing are reset together, and the core
 domain is released once core_rst_n is high. Its release is therefore late by
@@ -467,8 +468,10 @@ stream packet was cut by the reset (a beat of it was accepted before the reset
 and its tlast was not), its remaining beats are accepted and discarded up to and
 including tlast; the next packet is taken normally.
 
-Tiles whose status record was not raised before a reset, or went out in the
-drain with WSTRB zero, are lost, and are not retired afterwards.
+A fab reset loses every tile whose status record had not been written. A core
+reset alone loses every tile whose status record was not raised within 4
+fab_clk edges of core_rst_n falling, or went out in the drain with WSTRB zero.
+Lost tiles are not retired afterwards.
 
 Scan chains
 -----------

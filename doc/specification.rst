@@ -583,9 +583,11 @@ it is. After the core is released and ``s_axis_tready`` rises, the beats of
 the cut packet are accepted and discarded up to and including its ``tlast``,
 and the next packet is parsed normally.
 
-Tiles whose status record was not raised before a reset, or went out in the
-drain with ``WSTRB`` zero, are lost. The tile sequence number in the status
-record counts again from 0.
+A fab reset loses every tile whose status record had not been written. A core
+reset alone loses every tile whose status record was not raised within 4
+fab_clk edges of ``core_rst_n`` falling, or went out in the drain with
+``WSTRB`` zero. The tile sequence number in the status record counts again
+from 0.
 
 Minimum length
 ~~~~~~~~~~~~~~

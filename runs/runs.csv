@@ -75,3 +75,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 2026-12-24-scan-sim-respin-1,conure_nsu,respin,,,,,,,,"make scan-sim-respin (new target) on respin-top-8 with the respin cluster and base feed: SCAN SHIFT PASS, 13 chains, every length as in the base (1557/1558 x8, 1166 x2, 1048, 1748, 508)"
 2026-12-24-clean-release-3,all,signoff,6.5,,2.6,,,,,"make -j4 release from a clean checkout of 1a77a9d (empty build and HOME), 14:11 to 20:29 UTC: SIGNOFF PASS with --release at nsu_cluster (+11.6/+2.6 ps), nsu_feed (+23.4/+11.8), conure_nsu (30 checks, +6.5/+3.6), nsu_cluster_respin (30 checks, +11.1/+2.6), conure_nsu_respin (31 checks, +21.0/+7.9), record passing at each; own and respin checks pass (flat timing base +6.5/+2.6s/edges +3.1, respin +17.5/+2.6s/edges +2.9; compare-gds PASS; spares table identical to the committed one); respin top netlist and DEF byte-identical to respin-top-8; hand-off views of both steppings built"
 2026-12-25-reset-documents,conure_nsu,rtl-sim,,,,,,,,"directed runs of a scratch copy of the top-level testbench on the release RTL (not in the repository): core reset in a flush at fab_clk 1.25 ns fails from core_clk 6.75 ns (5.4 fab periods; 0 of 240 at 6.5, 0 at 5.0, 15 of 40 at 10); s_axis_tready low from edge 5 in 3000 core resets; release at most 0.66 of 20 fab + 8 core cycles; tile packet 771 or 772 fab cycles (48 packets); 1080 16-cycle resets at 9 clock pairs pass; output order 1080 tiles, 0 violations; shift exit 90 runs pass with assertions off in shift"
+2026-12-25-drain-documents,conure_nsu,rtl-sim,,,,,,,,"directed runs of a scratch copy of the top-level testbench on the release RTL (not in the repository): core reset falling while s_axis_tready is low for flow control, at 8 points of a 61-beat configuration packet and 3 phases (24 runs, all pass); a status record raised on edge 1, 2 or 3 after the fall is written with WSTRB all ones and WLAST and has its response; none raised from edge 4; m_axi_bready high from edge 1, or edge 2 with a response outstanding"

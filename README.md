@@ -192,6 +192,13 @@ Closed:
   Directed runs of a scratch copy of the testbench gave the figures
   (`runs/2026-12-25-reset-documents.rst`); that copy is not in the
   repository.
+- The drain's AW and bready rules and the lost tiles, corrected again for a
+  core reset that falls while s_axis_tready is low for flow control: AW
+  requests raised within 4 fab_clk edges of core_rst_n falling complete,
+  m_axi_bready is high from the 5th edge, and a fab reset loses every tile
+  whose status record had not been written. 24 directed runs of a scratch
+  copy of the testbench (`runs/2026-12-25-drain-documents.rst`) agree; the
+  4th-edge case with a metastable synchronizer rests on reading the RTL.
 
 Open:
 
